@@ -1,0 +1,575 @@
+==========================================
+Narmada-ANC order-cancellation controller
+==========================================
+
+Narmada-ANC is a cabin-noise order-cancellation controller for turboprop
+aircraft, built as a packaged part in IHP SG13G2. Thirty-two microphone
+channels enter on a source-synchronous sample port. The chip resamples them
+to shaft angle, reduces each revolution to complex coefficients at eight shaft
+orders, solves for the speaker amplitudes that cancel them, and drives sixteen
+speakers on a drive port. The core runs at 115 MHz.
+
+This specification is the reference for the RTL, the reference model, the
+testbench and the layout. Ports, registers and packet formats are tabulated
+in the interface description (*Narmada-ANC interface*); this document gives
+the behaviour, the number formats and the derived sizes.
+
+.. contents::
+   :depth: 2
+
+1 Overview
+==========
+
+1.1 Data flow
+-------------
+
+The data path runs as follows:
+
+1. ``smp_rx`` captures the sample port on ``smp_clk`` and writes a 16-word
+   asynchronous FIFO.
+2. ``pkt_parse`` reads the FIFO on the core clock, separates sample frames
+   from configuration packets, gathers configuration words into 64-bit memory
+   writes and loads ``cfg_regs``.
+3. ``angle_track`` counts sample frames between tach marks and places 128
+   angle points in each revolution.
+4. ``resampler`` interpolates the 32 channels at every angle point and writes
+   the results through ``angle_buf`` into the ping-pong angle buffers.
+5. ``order_extract`` correlates the completed revolution with eight shaft
+   orders and averages the coefficients into the error memory ``u_err``.
+6. ``solver`` forms the gradient through each order's transfer matrix, runs
+   forward and back substitution through the stored Cholesky factor and writes
+   new speaker amplitudes into ``u_amp``.
+7. ``order_synth`` sums the eight orders for each speaker once per sample
+   frame and hands the samples to ``drv_tx``, which sends them on the drive
+   port followed by a status packet.
+
+1.2 Time base
+-------------
+
+All angle and output timing counts sample frames, not clock cycles. Angle
+points, the synthesizer's output samples and the amplitude bank swap happen at
+frame commits, so the results at the ports depend only on the order of words
+and tach edges at the pins, never on the exact cycle at which a word crossed
+into the core. A tach edge takes effect at the next frame commit. The nominal
+frame rate is 8 kHz, and the logic keeps up with frames at the full rate of the
+sample port (one frame in 34 ``smp_clk`` cycles, about 156 core cycles).
+
+1.3 Units
+---------
+
+The units are listed below with their clocks. Every memory, clock gate, clock
+multiplexer and synchronizer is instantiated through a wrapper (``sram_512x64``,
+``sram_256x48``, ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``).
+
+=================  ============================================================  ==================
+Unit               Function                                                      Clock
+=================  ============================================================  ==================
+``smp_rx``         sample port capture, burst framing, FIFO write                ``smp_clk``
+``async_fifo``     16 x 17 bit FIFO with Gray pointers                           ``smp_clk``, core
+``pkt_parse``      packet decode, 64-bit write gathering, commit, error counts   core
+``cfg_regs``       configuration registers and soft reset requests               core
+``angle_track``    tach synchronizer, frame count, point placement, lock         core
+``resampler``      two samples a channel, linear interpolation                   core
+``angle_buf``      ping-pong control of ``u_ab0`` to ``u_ab3``                   core
+``order_extract``  correlation at 8 orders, averaging, ``u_err`` port and clear  core
+``solver``         gradient, substitution, amplitude update                      core
+``order_synth``    output synthesis, ``u_amp`` port and clear, bank bits         core
+``drv_tx``         drive port framing, status packet, status pins                ``drv_clk_div``
+``mbist``          March C- on all 12 macros, collars, idle handshake            core
+``test_clock``     stagger phase, group clock gates, divider, muxes, resets      ``clk``
+=================  ============================================================  ==================
+
+2 Number formats
+================
+
+All values are two's complement unless marked unsigned. A shift written
+``>>>`` is arithmetic and rounds toward minus infinity. ``sat16`` and
+``sat24`` clamp to the signed range of 16 and 24 bits. Complex values are
+written (re, im), and each component is computed and saturated separately.
+
+=========================  =========  ========  ==========================================
+Quantity                   Width      Frac      Notes
+=========================  =========  ========  ==========================================
+microphone sample          16         15        full scale is 1.0
+angle point sample         16         15        same scale as the samples
+sine table entry           16         15        ``T[n] = round(32767 sin(2 pi n/128))``
+error coefficient          24 + 24    --        ``u_err``
+transfer matrix entry      16 + 16    15        ``u_tm``
+factor entry, reciprocal   16 + 16    12        ``u_ch``, range just under +/-8
+working vector element     24 + 24    --        gradient, then y, then d
+speaker amplitude          24 + 24    23        ``u_amp``, 1.0 is full-scale drive
+step size ``MU``           16 uns.    16        register
+speaker gain ``GAIN``      16 uns.    14        register, 16384 is 1.0
+drive sample               16         15        drive port
+=========================  =========  ========  ==========================================
+
+The sine table holds 128 entries. Cosine is ``C[m] = T[(m + 32) mod 128]``
+and sine is ``S[m] = T[m]``. Rounding is to the nearest integer; no entry lies
+on a half. A quarter table of 33 entries (``T[0]`` to ``T[32]``) with the
+usual symmetries gives the same values.
+
+3 Sample port and packets
+=========================
+
+3.1 Bursts
+----------
+
+A packet is a burst of consecutive cycles with ``smp_valid`` high, sampled on
+the rising edge of ``smp_clk``. Bursts are separated by at least one cycle with
+``smp_valid`` low. The first word of a burst is its header:
+
+======  =======  ==================================================
+Bits    Field    Meaning
+======  =======  ==================================================
+15:12   type     packet type
+11:9    order    order 0 to 7 (matrix and factor packets)
+8:0     base     first 64-bit word, or first register address
+======  =======  ==================================================
+
+``smp_rx`` accepts a burst only if the cycle before its first word had
+``smp_valid`` low, and that cycle may lie inside a reset of the sample domain.
+A burst that is running when the reset of the sample domain ends is dropped
+whole. Words that find the FIFO full are dropped together with the rest of
+their burst, and the overflow alarm is set.
+
+3.2 Packet types
+----------------
+
+==========  ========  ================================  ================================
+Type        Name      Payload                           Action
+==========  ========  ================================  ================================
+``0x1``     SAMPLES   exactly 32 words, channel 0 first  one sample frame, committed at
+                                                        its last word
+``0x2``     MATRIX    4n words                          n writes to ``u_tm``, order
+                                                        ``order``, from word ``base``
+``0x3``     FACTOR    4n words                          n writes to ``u_ch``, order
+                                                        ``order``, from word ``base``
+``0x4``     REGISTER  any number of words               registers ``base``, ``base+1``
+                                                        and so on
+``0x5``     COMMIT    exactly 1 word, bits 7:0 a mask   marks the orders in the mask
+                                                        loaded
+others      --        --                                burst dropped, ``bad_header``
+==========  ========  ================================  ================================
+
+A SAMPLES or COMMIT packet of another length is dropped whole and counted as a
+length error. MATRIX and FACTOR payloads are gathered four words at a time
+into one 64-bit word ``{w3, w2, w1, w0}``, where ``w0`` is the first. A
+trailing group of fewer than four words is dropped and counted as a length
+error, and so is every word whose address lies past the order's region
+(256 words for a matrix, 72 for a factor). Register writes to addresses that
+hold no register are ignored. Every configuration packet is dropped while the
+memory BIST runs; sample frames are dropped then as well.
+
+3.3 Memory layout of configuration data
+---------------------------------------
+
+The transfer matrix of order *k* holds the 32 x 16 complex entries ``H[c][s]``
+(channel *c*, speaker *s*). Entry index ``e = 16c + s`` lies in word ``e/2``,
+the even entry in the low half (``w0`` real, ``w1`` imaginary) and the odd
+entry in the high half (``w2``, ``w3``). The word is stored in macro
+``u_tm[k/2]`` at address ``256 (k mod 2) + word``.
+
+The factor of order *k* is the lower triangular ``L`` of the regularised
+normal matrix, with ``L L^H = H^H H + beta I`` chosen by the host. Its words
+are stored in macro ``u_ch[k/4]`` at address ``128 (k mod 4) + word``:
+
+=============  ============================================================
+Words          Content
+=============  ============================================================
+0 to 7         reciprocal diagonal ``r[i] = 1/L[i][i]``: word ``i/2``, low half
+               for even *i*, high half for odd *i*; real part only, imaginary
+               16 bits ignored
+8 to 71        rows 1 to 15 below the diagonal: entry ``L[i][j]`` (``j < i``)
+               in word ``8 + R(i) + j/2``, low half for even *j*; a row of odd
+               length leaves its last high half unused
+=============  ============================================================
+
+``R(i)`` is the sum of ``ceil(r/2)`` for ``r = 1`` to ``i - 1``: 0, 1, 2, 4,
+6, 9, 12, 16, 20, 25, 30, 36, 42, 49, 56 for rows 1 to 15. Even columns of
+a row therefore always sit in the low half and odd columns in the high half,
+which is what lets each solver lane own the working-vector elements of one
+parity.
+
+3.4 Loaded orders and commits
+-----------------------------
+
+Each order carries two flags. ``active[k]`` makes the synthesizer play the
+order. ``ready[k]`` lets the solver update it.
+
+=======================================  ==================  =================
+Event                                    ``active[k]``       ``ready[k]``
+=======================================  ==================  =================
+reset of the core, end of memory BIST    cleared             cleared
+MATRIX or FACTOR word written, order k   unchanged           cleared
+COMMIT with bit k set                    set                 set
+=======================================  ==================  =================
+
+A commit takes effect only once the clearing of ``u_err`` and ``u_amp``
+(section 6.4) has finished; one that arrives earlier is held until then. An
+order that is rewritten therefore keeps playing its present amplitudes and
+stops adapting until the host commits the new set, so a solve never mixes an
+old factor with a new matrix.
+
+4 Angle tracking and resampling
+===============================
+
+4.1 Revolution mark and lock
+----------------------------
+
+``tach`` is synchronized by ``sync_2ff``. A rising edge sets a pending mark,
+and the next frame commit becomes the mark frame: frame 0 of a revolution. The
+number of frames from one mark frame to the next is the revolution length
+``N``.
+
+================================  ==============================================
+Condition                         Effect
+================================  ==============================================
+``N`` in 64 to 1023, and within   revolution valid; two such in a row set lock
+``N_prev/8`` of ``N_prev``
+``N`` out of range, or changed    lock cleared, ``tach`` alarm
+by more than ``N_prev/8``
+1024 frames without a mark        lock cleared, ``tach`` alarm, the count stops
+================================  ==============================================
+
+``N_prev`` is the length of the previous revolution. At 8 kHz the range is
+469 to 7,500 rpm.
+
+4.2 Angle points
+----------------
+
+Point *m* (0 to 127) of a revolution lies ``m N_prev / 128`` frames after the
+mark frame. At frame *n* of the revolution, after the frame is committed, the
+tracker emits every point *m* with ``128 (n - 1) < m N_prev <= 128 n``, each
+with the phase ``phi = m N_prev - 128 (n - 1)``, between 1 and 128. It keeps
+the next point's position ``P = m N_prev`` and, in one cycle, compares it
+with ``128 n`` and adds ``N_prev``. Points are placed with the ``N_prev`` of
+the revolution before the one being placed, and no point past 127 is emitted.
+If the next mark arrives before point 127, the revolution is short: its buffer
+is not extracted and the ``short_rev`` alarm is set. While the tracker is not
+locked no point is emitted.
+
+4.3 Interpolation
+-----------------
+
+The resampler holds the last two committed frames, ``x0`` (older) and ``x1``.
+At each point it computes, for every channel,
+
+``y = x0 + (((x1 - x0) * phi) >>> 7)``
+
+and writes 4 channels to a 64-bit word ``{y[4g+3], y[4g+2], y[4g+1], y[4g]}``
+of the angle buffer, group *g* 0 to 7. The word address within a revolution
+buffer is ``8 m + g``; addresses 0 to 511 are in the first macro of the
+buffer and 512 to 1023 in the second. Buffer 0 is ``u_ab0`` and ``u_ab1``,
+buffer 1 is ``u_ab2`` and ``u_ab3``. The buffers swap at every mark frame.
+
+5 Order extraction
+==================
+
+At each mark frame whose previous revolution was valid and complete, the
+extractor correlates that revolution, while the resampler fills the other
+buffer. The harmonic of order *k* is ``h[k] = HARM[k]`` (0 to 127). For every
+channel *c*:
+
+``A = sum over m of y[c][m] C[(h m) mod 128]``,
+``B = sum over m of y[c][m] S[(h m) mod 128]``
+
+``c_re = sat24(A >>> 14)``, ``c_im = sat24(-B >>> 14)``
+
+The result is averaged into ``u_err`` at address ``32 k + c``:
+
+``e_new = e + ((c - e) >>> AVG)`` for each component.
+
+The extractor takes 4 channels a cycle (eight 16 x 16 multipliers), 8,192
+cycles a revolution plus the write-back. This is sized for the shortest
+revolution of 64 frames at the port's full frame rate, about 9,980 cycles.
+If a mark arrives before the extraction ends, the rest of it is abandoned and
+the ``extract_overrun`` alarm is set.
+
+The extractor writes order *k* of ``u_err`` only after the solver's gradient
+has read order *k* in the same revolution, or when no solve runs. Every solve
+therefore uses the averages through the extraction of the revolution before
+last.
+
+6 Solver
+========
+
+6.1 Start and scope
+-------------------
+
+A solve starts at a mark frame when the tracker is locked, ``CTRL.adapt`` is
+set, the memory clear has finished and no BIST is requested. It covers the
+orders whose ``ready`` flag is set at the mark. The working vectors ``W[k][i]``
+(8 orders x 16 elements) are registers. The solve's length, from the mark
+frame's commit to the last amplitude write, is reported in the status packet.
+
+6.2 Gradient
+------------
+
+For each covered order, with ``e[c]`` from ``u_err`` and ``H`` from ``u_tm``:
+
+``g[s] = sat24((sum over c of conj(H[c][s]) e[c]) >>> 15)``
+
+``W[k][s] = g[s]``. The sum is exact before the shift.
+
+6.3 Substitution
+----------------
+
+Forward substitution, for ``i = 0`` to 15:
+
+``t = sat24(W[i] - ((sum over j < i of L[i][j] W[j]) >>> 12))``
+
+``W[i] = sat24((t * r[i]) >>> 12)``
+
+Back substitution in column form, for ``i = 15`` down to 0:
+
+``W[i] = sat24((W[i] * r[i]) >>> 12)`` (this is ``d[i]``)
+
+then for every ``j < i``: ``W[j] = sat24(W[j] - ((conj(L[i][j]) W[i]) >>> 12))``
+
+Products are complex: ``L W`` is ``(Lr Wr - Li Wi, Lr Wi + Li Wr)`` and
+``conj(L) W`` is ``(Lr Wr + Li Wi, Lr Wi - Li Wr)``.
+
+The eight orders are interleaved row by row, so row *i* of an order starts
+eight row slots after row *i* - 1 of the same order. A finished element
+reaches the next row's accumulation of its order within 8 cycles, which is
+the fixed loop of the solver.
+
+6.4 Amplitude update and bank swap
+----------------------------------
+
+``u_amp`` holds two banks. Order *k* plays from bank ``bank[k]``. When
+``d[s]`` of order *k* is final, the solver reads ``a`` from bank ``bank[k]``
+and writes the new value to the other bank at the same address
+``{bank, k, s}``:
+
+``a_new = sat24(a - (LEAK ? (a >>> LEAK) : 0) - ((d * MU) >>> 16))``
+
+At the frame ``SWAP`` frames after the mark frame, or at the first frame after
+the solve ends if that is later (``solve_late`` alarm), ``bank[k]`` toggles
+for each order that was covered by the solve and received no MATRIX or FACTOR
+write since the mark. An order rewritten between the mark and the swap keeps
+its present amplitudes. The swap takes effect for the output samples of the
+swap frame itself. If the next mark comes before a pending swap, the swap is
+made at that mark, before the new solve starts.
+
+After reset and after every BIST run, ``u_err`` and ``u_amp`` are written
+with zeros (256 writes each), ``bank[k]`` is cleared, and no commit takes
+effect until both are done.
+
+6.5 Cycle budget
+----------------
+
+The budget at ``SOLVER_LANES = 2`` is derived below.
+
+===================================  ============================  =========
+Phase                                Work                          Cycles
+===================================  ============================  =========
+gradient                             8 x 512 complex MACs          2,048
+forward substitution                 8 x 80 factor words           640
+back substitution with update        8 x 80 factor words           640
+pipeline fill, turnaround, tail      estimate                      180
+nominal                                                            3,508
+configuration writes (one in 18.4)   stalls                        190
+one synthesizer pass on ``u_amp``    stalls                        128
+worst case                                                         3,826
+===================================  ============================  =========
+
+The limit is 4,000 cycles. With one lane the gradient alone takes 4,096
+cycles. With three lanes the gradient reads two ``u_tm`` macros a cycle.
+
+7 Synthesis and drive port
+==========================
+
+7.1 Output samples
+------------------
+
+At every frame commit, after the angle points of that frame, the synthesizer
+computes one sample for each speaker *s* from the latest emitted point
+``p`` (0 if none yet in this revolution):
+
+``acc = sum over active orders k of (a_re C[(h[k] p) mod 128] - a_im S[(h[k] p) mod 128])``
+
+``out[s] = sat16((sat16(acc >>> 23) * GAIN[s]) >>> 14)``
+
+The amplitude ``a`` is read from bank ``bank[k]``. All samples are zero while
+the tracker is not locked or ``CTRL.output`` is clear. The synthesizer's
+``u_amp`` reads take priority over the solver's.
+
+7.2 Drive frames
+----------------
+
+For every output sample set, ``drv_tx`` sends a sample frame (a header and 16
+words) and then a status packet (a header and 8 words), each followed by at
+least one idle cycle. The formats are in the interface description. No frame
+is sent while the memory BIST runs or while the drive domain is in reset; a
+frame that the reset cuts is not resumed.
+
+8 Memory BIST
+=============
+
+A rising edge on ``bist_start`` (synchronized) starts a run. The controller
+asserts a hold request; every unit stops issuing memory accesses and reports
+idle, a solve in progress is abandoned without a bank swap, and the
+extraction in progress is abandoned. Once all units are idle, the functional
+enables stay low for one cycle, ``A_BIST_EN`` rises, and each macro runs
+March C- (``up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0``) with
+solid backgrounds of all zeros and all ones through its BIST port. ``A_MEN``
+is low for one cycle before and after each change of ``A_BIST_EN``. A run
+takes about 5,200 cycles. ``bist_fail`` is set by any mismatch on any macro,
+``bist_done`` rises when the run ends, and both hold until the next run or
+reset. After the run the core clears ``u_err`` and ``u_amp`` and unloads
+every order, and the drive port resumes.
+
+9 Clocks, modes and test
+========================
+
+9.1 Clocks
+----------
+
+=================  ======================================  ============  ============
+Clock              Source                                  func, bist    shift, capture
+=================  ======================================  ============  ============
+``clk``            pad ``clk``                             8.695 ns      10 ns
+``smp_clk``        pad ``smp_clk``, asynchronous           40 ns         not used
+``drv_clk_div``    ``clk`` / 4, on the gate after the      34.78 ns      40 ns
+                   divider register
+``drv_clk``        forwarded on the output pad             34.78 ns      40 ns
+``clk_grp0..3``    group clock gates in ``test_clock``     not defined   40 ns
+=================  ======================================  ============  ============
+
+The drive clock is synchronous to the core clock, so transfers from the core
+to the drive domain are timed, not synchronized. The sample domain is
+asynchronous; it reaches the core only through the FIFO's Gray pointers and
+the overflow flag's synchronizer.
+
+9.2 Modes
+---------
+
+The mode is set by the test pins:
+
+=========  =============  ===========  ==============================================
+Mode       ``test_mode``  ``scan_en``  Clocking
+=========  =============  ===========  ==============================================
+func       0              0            all group gates open, registers on ``clk``
+bist       0              0            as func, macros on their BIST ports
+shift      1              1            group *g* pulses at ``10 g`` ns in each 40 ns
+capture    1              0            all groups pulse together with group 0
+=========  =============  ===========  ==============================================
+
+In test modes the sample domain runs on ``clk_grp0`` and the drive domain on
+``clk_grp3`` through ``clock_mux``, every reset follows ``rst_n`` directly,
+and ``drv_clk`` rises with ``clk_grp0``. ``scan_en`` is registered in
+``test_clock`` and changes only after group 3's pulse, and no group pulses in
+the 40 ns cycle after each change, so a shift round is never split.
+
+9.3 Stagger groups
+------------------
+
+Registers are assigned to groups as below; the counts are balanced at
+synthesis and recorded in the run records.
+
+=====  =============================================================================
+Group  Registers
+=====  =============================================================================
+0      sample domain, FIFO read side, ``pkt_parse``, ``cfg_regs``, working vectors of orders 0 and 1
+1      ``angle_track``, ``resampler``, ``angle_buf``, working vectors of orders 2 and 3
+2      ``order_extract``, ``mbist``, working vectors of orders 4 and 5
+3      solver lanes and sequencer, ``order_synth``, drive domain, working vectors of orders 6 and 7
+=====  =============================================================================
+
+The registers of ``test_clock`` run on ``clk`` and are not scanned.
+
+9.4 Scan
+--------
+
+Eight chains enter on ``smp_data[7:0]`` and leave on ``drv_data[7:0]``.
+Chains ``2g`` and ``2g+1`` belong to group *g*, and their lengths differ by at
+most one flop. A chain runs on into another group only from a later-shifting
+group into an earlier one, which gives that link 10 ns of hold margin. No
+chain ends on a synchronizer's first stage. The tester drives scan input
+``smp_data[c]`` 20 ns after the rising edge of group ``c/2`` and strobes
+``drv_data[c]`` 20 ns after it; the edge of group *g* is ``10 g`` ns after the
+rising edge of ``drv_clk``.
+
+10 Resets
+=========
+
+``rst_n`` asserts every reset asynchronously, and each domain leaves reset on
+its own clock through ``reset_sync``. The minimum low time of ``rst_n`` is
+200 ns, five cycles of the slowest clock. Each domain can also be reset alone
+through ``CTRL``.
+
+===================  ================================================  =====================
+Reset                Clears                                            Length
+===================  ================================================  =====================
+``rst_n``            everything; memories are then cleared (6.4)       200 ns minimum
+sample domain        ``smp_rx``, the FIFO on both sides, the           32 core cycles
+(``CTRL.rst_smp``)   parser's burst state; a cut burst is dropped
+core pipeline        ``angle_track`` to ``order_synth``, flags,        32 core cycles
+(``CTRL.rst_core``)  banks; ``u_err`` and ``u_amp`` cleared again
+drive domain         ``drv_tx`` framing; a cut frame is not resumed    32 core cycles (8
+(``CTRL.rst_drv``)                                                     drive cycles)
+===================  ================================================  =====================
+
+``cfg_regs`` and the parser keep their state through the soft resets. No
+port accepts a transfer while the logic behind it is in reset: the sample
+port drops every word, and the drive port holds ``drv_valid`` low.
+
+11 Errors and alarms
+====================
+
+Alarms are sticky, are reported in the status packet, and drive ``sts_alarm``.
+``CTRL.clear`` clears them and the counters.
+
+===================  ==========================================================
+Alarm                Cause and response
+===================  ==========================================================
+``fifo_overflow``    FIFO full; the rest of the burst is dropped
+``bad_header``       unknown packet type; the burst is dropped and counted
+``length_error``     packet of the wrong length, or a word past its region
+``tach``             tach stopped, out of range or unsteady; lock is cleared,
+                     solves stop and the outputs are zero
+``short_rev``        mark before point 127; that revolution is not extracted
+``extract_overrun``  mark before the extraction ends; the rest is abandoned
+``solve_late``       solve not finished at the swap frame; the swap waits
+===================  ==========================================================
+
+12 Derived sizes and budgets
+============================
+
+12.1 Die and core
+-----------------
+
+The south edge holds 42 pads of 80 um, abutted, which sets the die width:
+42 x 80 + 2 x 180 (corners) + 2 x (70 + 70) (bond pad and seal ring) =
+4,000 um. The core is 3,200 um wide, leaving 400 um on each side for the pad
+ring and its spacing. The twelve macros cover 1.643 mm2 (ten of 0.1501 and two
+of 0.0708). With the estimated 1.27 mm2 of cells, 53% utilization gives a core
+of 5.5 mm2, about 3,200 x 1,720 um; the height is fixed at RTL freeze from the
+routed cell area.
+
+12.2 Timing budgets
+-------------------
+
+The budgets below are derived from the targets.
+
+========================  ==================================================  ============
+Path                      Budget                                              Margin
+========================  ==================================================  ============
+macro read                8.695 - 0.26 = 8.435 ns for a 6.4 ns access and     about 1.8 ns
+                          the capture register's setup at the pin edge
+sample port input         40 - 18 = 22 ns, less uncertainty, for pad and      about 19 ns
+                          input register
+drive port output         34.78 - 14 = 20.78 ns, less uncertainty, for the    about 16 ns
+                          output register and pad
+scan input and output     40 - 20 = 20 ns for pad and first or last flop      about 16 ns
+tracker loop              one cycle: 19-bit add, compare, select              about 5 ns
+substitution loop         8 cycles from a finished element to its next use    by pipeline
+========================  ==================================================  ============
+
+12.3 Static IR drop
+-------------------
+
+The target is 24 mV (2% of 1.2 V) at 1.25 times the worse of the sustained
+workload's peak and shift with random fill. Static drop scales with current,
+so the limit at each load itself is 19.2 mV (1.6%).
