@@ -1,0 +1,141 @@
+=========================
+Narmada-ANC design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each working concrete cases through it. A second
+set of cases was later found by reading the plan. Every case that held is
+listed below with its fix and the test or run that covers it. Severity is
+critical (the chip cannot work), major (a function or target fails) or minor.
+
+1 First review
+==============
+
+The table gives each case of the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Two rows of macros left about 250 vertical tracks in three gaps for
+       about 300 nets crossing north-south, since the macros block Metal1 to
+       Metal4 and Metal5 runs east-west.
+     - critical
+     - Macros stand in rotated columns on the flanks, crossed on Metal5; one
+       short row on the north edge; the centre is open down to the south band.
+     - Global route of the first placement with zero overflow, congestion map
+       and layout picture in runs/; floorplan check script (orientation, pin
+       sides).
+   * - DR-2
+     - 6,144 working-vector flops, two wide read ports and a hold multiplexer
+       per bit made the solver about 0.9 mm2 and the core too small for 53%.
+     - major
+     - One writer lane per element and a clock gate per word, so no hold
+       multiplexer; bottom-up area estimate; core height set from the
+       measured area at RTL freeze.
+     - First synthesis record: cells and area by unit against the estimate;
+       placement density map.
+   * - DR-3
+     - ``u_err`` has one bank; the extractor's write-back of revolution n could
+       overtake the gradient's reads, mixing two averages in one solve.
+     - major
+     - The extractor writes order k only after the gradient has read order k.
+     - Assertion in ``order_extract``; bench run ``extract_ahead`` with the
+       gradient stalled by configuration writes, against the model.
+   * - DR-4
+     - The solve budget counted the 256 ``u_amp`` accesses as 64 and left out
+       stalls; the real margin was small.
+     - major
+     - Updates are issued as each element becomes final, overlapping the back
+       substitution; the budget is recomputed in the specification, section
+       6.5.
+     - Bench run ``workload``, ``FIGURE solve_cycles``, held to 4,000 by the
+       limits.
+   * - DR-5
+     - The sample port has no ready pin; a configuration write held off by the
+       solver would lose port words, and one that wins could change a factor
+       between the two substitution passes.
+     - major
+     - The write goes first and the solver stalls a cycle; words are gathered
+       into 64-bit writes; a rewritten order is not updated that revolution.
+     - Bench run ``config_in_solve``.
+   * - DR-6
+     - An asynchronous ``bist_start`` in mid-operation corrupted function and
+       left test patterns in the memories.
+     - major
+     - BIST waits until every unit is idle, keeps ``A_MEN`` low around each
+       ``A_BIST_EN`` change, sends no drive samples, and unloads every order
+       afterwards.
+     - Bench run ``bist_mid_solve``; memory BIST simulation on the final
+       netlist (not built yet).
+   * - DR-7
+     - A reset released in mid-burst turned payload words into headers.
+     - major
+     - After its reset the sample port waits for an idle cycle; unknown headers
+       are dropped and counted.
+     - Bench runs ``reset_domains`` and ``reset_pin``.
+   * - DR-8
+     - One lane misses the solve limit, and three lanes fed by one ``u_tm`` word
+       a cycle are no faster.
+     - minor
+     - The limit is judged at two lanes; three lanes read two ``u_tm`` macros a
+       cycle.
+     - Synthesis record of cells at 1, 2 and 3 lanes, with solve cycles.
+
+2 Second review
+===============
+
+The cases below were found by reading the plan; none was run at the time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - One bank bit for all orders brought back amplitudes two solves old for
+       an order that a solve skipped, or a mixture after a rewrite in the back
+       substitution.
+     - major
+     - One bank bit per order, toggled at the swap only for orders that the
+       solve covered and that were not rewritten since the mark.
+     - Bench run ``bank_per_order``.
+   * - R2-2
+     - A solve between a matrix packet and its factor packet used the new
+       matrix with the old factor.
+     - major
+     - COMMIT packets; any matrix or factor write stops the order's updates
+       until its commit, while it keeps playing.
+     - Bench run ``config_in_solve``.
+   * - R2-3
+     - A change of ``scan_en`` shortly after a capture let groups 1 to 3 shift
+       before group 0, losing the captured bit on a link from group 3 to 0.
+     - major
+     - ``scan_en`` is registered in ``test_clock``, changes only after group 3's
+       pulse, and no group pulses in the 40 ns cycle after a change.
+     - Scan shift simulation through every chain (not built yet).
+   * - R2-4
+     - BIST left its last pattern in ``u_err`` and ``u_amp``, which a reloaded
+       order then played without a reset.
+     - major
+     - The clear of both memories runs after every BIST run, and no commit
+       takes effect before it ends.
+     - Bench run ``bist_mid_solve``.
+   * - R2-5
+     - The scan pins had no stated reference edge although the chains shift at
+       four different times.
+     - major
+     - In test modes ``drv_clk`` rises with group 0; each scan pin is driven
+       and strobed 20 ns after its own group's edge (specification, section
+       9.4), in the constraints and the scan simulation alike.
+     - Shift-mode constraints; scan shift simulation (not built yet).
