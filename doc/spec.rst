@@ -103,6 +103,9 @@ speaker gain ``GAIN``      16 uns.    14        register, 16384 is 1.0
 drive sample               16         15        drive port
 =========================  =========  ========  ==========================================
 
+Complex words in ``u_err`` and ``u_amp`` are packed as ``{im[47:24],
+re[23:0]}``.
+
 The sine table holds 128 entries. Cosine is ``C[m] = T[(m + 32) mod 128]``
 and sine is ``S[m] = T[m]``. Rounding is to the nearest integer; no entry lies
 on a half. A quarter table of 33 entries (``T[0]`` to ``T[32]``) with the
@@ -232,7 +235,18 @@ by more than ``N_prev/8``
 ================================  ==============================================
 
 ``N_prev`` is the length of the previous revolution. At 8 kHz the range is
-469 to 7,500 rpm.
+469 to 7,500 rpm. The rules are refined as follows:
+
+* A revolution is valid only if ``N_prev`` is known. The first revolution
+  after reset is never valid and raises the ``tach`` alarm only if it is out of
+  range. Lock needs the revolution just ended and the one before it to be
+  valid, so it is first set at the fourth mark after reset.
+* ``N_prev`` is always the last counted length, even when it was out of range.
+  A stopped tach counts as a revolution of 1,024 frames: ``rev_len`` shows 0,
+  the mark that ends the stop raises the ``tach`` alarm again, and the next
+  revolution is compared with 1,024.
+* The 1,024-frame rule applies only after the first mark since reset. The
+  revolution count in the status packet counts every mark after the first.
 
 4.2 Angle points
 ----------------
@@ -245,8 +259,15 @@ the next point's position ``P = m N_prev`` and, in one cycle, compares it
 with ``128 n`` and adds ``N_prev``. Points are placed with the ``N_prev`` of
 the revolution before the one being placed, and no point past 127 is emitted.
 If the next mark arrives before point 127, the revolution is short: its buffer
-is not extracted and the ``short_rev`` alarm is set. While the tracker is not
-locked no point is emitted.
+is not extracted and the ``short_rev`` alarm is set, also when lock is lost at
+the same mark. While the tracker is not locked no point is emitted.
+
+A mark frame is also frame ``N`` of the revolution that it ends. It first
+emits that revolution's remaining points (``128 (N - 1) < m N_prev <= 128 N``)
+and then point 0 of the new revolution with ``phi = 128``, so a frame can carry
+up to three points. A revolution is extracted only if it was placed while
+locked, ends with a valid ``N``, has all 128 points, and saw no BIST hold after
+its point 0.
 
 4.3 Interpolation
 -----------------
@@ -285,6 +306,9 @@ revolution of 64 frames at the port's full frame rate, about 9,980 cycles.
 If a mark arrives before the extraction ends, the rest of it is abandoned and
 the ``extract_overrun`` alarm is set.
 
+``HARM`` and ``AVG`` are sampled at the mark that starts the extraction. The
+``extract_overrun`` alarm is raised by a mark, not by a BIST hold.
+
 The extractor writes order *k* of ``u_err`` only after the solver's gradient
 has read order *k* in the same revolution, or when no solve runs. Every solve
 therefore uses the averages through the extraction of the revolution before
@@ -298,7 +322,10 @@ last.
 
 A solve starts at a mark frame when the tracker is locked, ``CTRL.adapt`` is
 set, the memory clear has finished and no BIST is requested. It covers the
-orders whose ``ready`` flag is set at the mark. The working vectors ``W[k][i]``
+orders whose ``ready`` flag is set at the mark. ``MU`` and ``LEAK`` are
+sampled at the mark. Only a BIST hold stops a running solve; losing lock or
+clearing ``adapt`` does not, and a solve that covers no order ends at once.
+The working vectors ``W[k][i]``
 (8 orders x 16 elements) are registers. The solve's length, from the mark
 frame's commit to the last amplitude write, is reported in the status packet.
 
@@ -352,6 +379,14 @@ its present amplitudes. The swap takes effect for the output samples of the
 swap frame itself. If the next mark comes before a pending swap, the swap is
 made at that mark, before the new solve starts.
 
+In detail, the swap is made at the first frame that is not a mark frame and
+lies at least ``max(SWAP, 1)`` frames after the mark, once the solve is done.
+``solve_late`` is raised once, at the first such frame where the solve is not
+done. A MATRIX or FACTOR write counts as a rewrite if it comes between the
+mark frame's commit and the swap. A commit that is held during the memory
+clear is undone for ``ready[k]`` (not for ``active[k]``) by a later write to
+order *k*.
+
 After reset and after every BIST run, ``u_err`` and ``u_amp`` are written
 with zeros (256 writes each), ``bank[k]`` is cleared, and no commit takes
 effect until both are done.
@@ -392,7 +427,11 @@ computes one sample for each speaker *s* from the latest emitted point
 ``out[s] = sat16((sat16(acc >>> 23) * GAIN[s]) >>> 14)``
 
 The amplitude ``a`` is read from bank ``bank[k]``. All samples are zero while
-the tracker is not locked or ``CTRL.output`` is clear. The synthesizer's
+the tracker is not locked or ``CTRL.output`` is clear. ``HARM``, ``GAIN``,
+``CTRL.output`` and ``active`` are sampled at each frame commit; ``p`` and the
+lock state when the frame's point placement ends; the banks after that
+commit's swap. A frame committed in the first cycles of a BIST hold gets zero
+samples, which the drive port does not send. The synthesizer's
 ``u_amp`` reads take priority over the solver's.
 
 7.2 Drive frames
