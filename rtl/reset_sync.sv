@@ -1,0 +1,33 @@
+// ============================================================================
+// reset_sync.sv : reset synchronizer with test bypass
+// ============================================================================
+
+module reset_sync (
+    input  logic clk,
+    input  logic rst_n_in,
+    input  logic test_mode,
+    output logic rst_n_out
+);
+
+    logic stage1;
+    logic stage2;
+
+    always_ff @(posedge clk or negedge rst_n_in) begin
+        if (!rst_n_in) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+        end else begin
+            stage1 <= 1'b1;
+            stage2 <= stage1;
+        end
+    end
+
+    // Test bypass
+    sg13g2_mux2_2 u_cell (
+        .A0 (stage2),
+        .A1 (rst_n_in),
+        .S  (test_mode),
+        .X  (rst_n_out)
+    );
+
+endmodule
