@@ -1,0 +1,1052 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : testbench stimulus and expected drive words
+# ============================================================================
+
+import argparse
+import math
+import os
+import random
+import sys
+from collections import deque
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import narmada_model as model
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(REPOSITORY, 'tests', 'cases')
+MAX_LINES = 262144
+
+ADAPT = 0x01
+OUTPUT = 0x02
+CLEAR = 0x04
+RST_SMP = 0x08
+RST_CORE = 0x10
+RST_DRV = 0x20
+
+SAMPLES = 0x1000
+MATRIX = 0x2000
+FACTOR = 0x3000
+REGISTER = 0x4000
+COMMIT = 0x5000
+
+
+# ---------------------------------------------------------------------------
+# Shaft and microphones
+# ---------------------------------------------------------------------------
+
+class Rotor:
+    def __init__(self):
+        self.countdown = None
+        self.lengths = deque()
+        self.length = 64
+        self.phase = 0
+
+    def plan(self, lead, lengths):
+        self.countdown = lead
+        self.lengths = deque(lengths)
+
+    def peek(self):
+        return self.countdown == 0, self.phase / self.length
+
+    def next(self):
+        mark = self.countdown == 0
+        if mark:
+            self.phase = 0
+            if self.lengths:
+                self.length = self.lengths.popleft()
+                self.countdown = self.length
+            else:
+                self.countdown = None
+        angle = self.phase / self.length
+        self.phase += 1
+        if self.countdown is not None:
+            self.countdown -= 1
+        return mark, angle
+
+
+class Acoustics:
+    def __init__(self, rng, tones, noise=40, hot=()):
+        self.rng = rng
+        self.noise = noise
+        self.tones = []
+        for harmonic, level in tones:
+            amplitudes = [level * rng.uniform(0.3, 1.0) for _ in range(32)]
+            phases = [rng.uniform(0, 2 * math.pi) for _ in range(32)]
+            self.tones.append((harmonic, amplitudes, phases))
+        self.hot = set(hot)
+
+    def samples(self, angle):
+        values = []
+        for channel in range(32):
+            total = self.rng.gauss(0, self.noise)
+            for harmonic, amplitudes, phases in self.tones:
+                total += amplitudes[channel] * math.cos(2 * math.pi * harmonic * angle + phases[channel])
+            if channel in self.hot:
+                total *= 4
+            values.append(max(-32768, min(32767, int(round(total)))))
+        return values
+
+
+# ---------------------------------------------------------------------------
+# Transfer matrices and factors
+# ---------------------------------------------------------------------------
+
+def pack(parts):
+    value = 0
+    for position, part in enumerate(parts):
+        value |= (int(part) & 0xFFFF) << (16 * position)
+    return value
+
+
+def clamp16(value):
+    return max(-32768, min(32767, int(round(value))))
+
+
+def cholesky(normal):
+    size = len(normal)
+    lower = [[0j] * size for _ in range(size)]
+    for row in range(size):
+        for column in range(row + 1):
+            inner = sum(lower[row][k] * lower[column][k].conjugate() for k in range(column))
+            rest = normal[row][column] - inner
+            if row == column:
+                lower[row][row] = complex(math.sqrt(rest.real), 0)
+            else:
+                lower[row][column] = rest / lower[column][column]
+    return lower
+
+
+class OrderData:
+    def __init__(self, rng, scale, beta=0.1, raw_factor=None):
+        self.rng = rng
+        self.entries = [[complex(clamp16(rng.uniform(-scale, scale)), clamp16(rng.uniform(-scale, scale)))
+                         for _ in range(16)] for _ in range(32)]
+        if raw_factor == 'wild':
+            self._raw_factor(2000, 30000, 9000)
+        elif raw_factor == 'tame':
+            self._raw_factor(3000, 5000, 300)
+        else:
+            self._host_factor(beta)
+
+    def _host_factor(self, beta):
+        scaled = [[entry / 32768 for entry in row] for row in self.entries]
+        normal = [[sum(scaled[c][i].conjugate() * scaled[c][j] for c in range(32)) for j in range(16)]
+                  for i in range(16)]
+        mean = sum(normal[i][i].real for i in range(16)) / 16
+        for i in range(16):
+            normal[i][i] += beta * mean
+        lower = cholesky(normal)
+        self.reciprocal = [clamp16(4096 / lower[i][i].real) for i in range(16)]
+        self.lower = [[complex(clamp16(lower[i][j].real * 4096), clamp16(lower[i][j].imag * 4096))
+                       for j in range(16)] for i in range(16)]
+
+    def _raw_factor(self, low, high, spread):
+        rng = self.rng
+        self.reciprocal = [rng.randint(low, high) for _ in range(16)]
+        self.lower = [[complex(rng.randint(-spread, spread), rng.randint(-spread, spread)) for _ in range(16)]
+                      for _ in range(16)]
+
+    def matrix_words(self):
+        words = []
+        for word in range(256):
+            even = self.entries[(2 * word) // 16][(2 * word) % 16]
+            odd = self.entries[(2 * word + 1) // 16][(2 * word + 1) % 16]
+            words.append(pack([even.real, even.imag, odd.real, odd.imag]))
+        return words
+
+    def factor_words(self):
+        rng = self.rng
+        words = [0] * 72
+        for word in range(8):
+            words[word] = pack([self.reciprocal[2 * word], rng.randint(-32768, 32767),
+                                self.reciprocal[2 * word + 1], rng.randint(-32768, 32767)])
+        for row in range(1, 16):
+            for pair in range((row + 1) // 2):
+                even = self.lower[row][2 * pair]
+                if 2 * pair + 1 < row:
+                    odd = self.lower[row][2 * pair + 1]
+                else:
+                    odd = complex(rng.randint(-32768, 32767), rng.randint(-32768, 32767))
+                words[8 + model.ROW_BASE[row] + pair] = pack([even.real, even.imag, odd.real, odd.imag])
+        return words
+
+    def perturb(self, count):
+        rng = self.rng
+        for _ in range(count):
+            channel = rng.randrange(32)
+            speaker = rng.randrange(16)
+            self.entries[channel][speaker] = complex(rng.randint(-12000, 12000), rng.randint(-12000, 12000))
+
+
+# ---------------------------------------------------------------------------
+# Stimulus builder
+# ---------------------------------------------------------------------------
+
+class Stimulus:
+    def __init__(self, name, seed, spacing=36):
+        self.name = name
+        self.seed = seed
+        self.rng = random.Random(seed)
+        self.chip = model.Chip()
+        self.words = []
+        self.rotor = Rotor()
+        self.acoustics = Acoustics(self.rng, [])
+        self.spacing = spacing
+        self.header_noise = False
+        self.last_frame_start = -1e9
+        self.purpose = []
+        self.orders = {}
+
+    # events
+
+    def now(self):
+        return self.chip.time
+
+    def emit(self, word):
+        self.words.append(word)
+        self.chip.feed(word)
+
+    def idle(self, cycles):
+        cycles = int(math.ceil(cycles))
+        while cycles > 0:
+            step = min(cycles, 0xFFFFFF)
+            self.emit((model.EVENT_IDLE << 28) | step)
+            cycles -= step
+
+    def idle_until(self, time):
+        if time > self.now():
+            self.idle(time - self.now())
+
+    def tach(self, level):
+        self.emit((model.EVENT_TACH << 28) | level)
+
+    def reset(self, nanoseconds=200):
+        self.emit((model.EVENT_RESET << 28) | nanoseconds)
+
+    def bist(self, nanoseconds=100):
+        self.emit((model.EVENT_BIST << 28) | nanoseconds)
+
+    def wait_bist(self):
+        self.emit(model.EVENT_WAIT_BIST << 28)
+
+    def marker(self, code):
+        self.emit((model.EVENT_MARKER << 28) | code)
+
+    def end(self):
+        self.idle(40)
+        self.emit(model.EVENT_END << 28)
+
+    def port_words(self, words):
+        for word in words:
+            self.emit((model.EVENT_WORD << 28) | (1 << 16) | (word & 0xFFFF))
+
+    def packet(self, words, quiet=True):
+        if quiet:
+            self.idle_until(self.chip.last_commit + model.QUIET)
+        self.port_words(words)
+        self.idle(1)
+
+    # packets
+
+    def registers(self, base, values, quiet=True):
+        self.packet([REGISTER | base] + list(values), quiet)
+
+    def control(self, value, quiet=True):
+        self.registers(0, [value], quiet)
+
+    def configure(self, control, harmonics, mu, leak, average, swap, quiet=True):
+        self.registers(0, [control] + list(harmonics) + [mu, leak, average, swap], quiet)
+
+    def memory(self, kind, order, base, words, quiet=True):
+        payload = []
+        for word in words:
+            payload += [(word >> (16 * position)) & 0xFFFF for position in range(4)]
+        self.packet([kind | (order << 9) | base] + payload, quiet)
+
+    def load(self, order, data, quiet=True):
+        self.orders[order] = data
+        self.memory(MATRIX, order, 0, data.matrix_words(), quiet)
+        self.memory(FACTOR, order, 0, data.factor_words(), quiet)
+
+    def commit(self, mask, quiet=True):
+        self.packet([COMMIT, mask], quiet)
+
+    # frames
+
+    def frame(self, spacing=None, advance=True):
+        if spacing is None:
+            spacing = self.spacing
+        if advance:
+            mark, angle = self.rotor.next()
+        else:
+            mark, angle = self.rotor.peek()
+        data = self.acoustics.samples(angle)
+        self.idle_until(self.last_frame_start + spacing)
+        if mark:
+            self.idle_until(self.chip.last_samples_word + model.TACH_GUARD)
+            self.tach(1)
+            self.idle(10)
+            self.tach(0)
+        else:
+            self.idle_until(self.chip.last_tach_edge + model.TACH_GUARD - 32)
+        self.last_frame_start = self.now()
+        header = SAMPLES | (self.rng.randrange(0x1000) if self.header_noise else 0)
+        self.packet([header] + data, quiet=False)
+        return mark
+
+    def frames(self, count, spacing=None, after=None):
+        for _ in range(count):
+            mark = self.frame(spacing)
+            if after is not None:
+                after(mark)
+
+    def until_mark(self, spacing=None, after=None):
+        while True:
+            mark = self.frame(spacing)
+            if after is not None:
+                after(mark)
+            if mark:
+                return
+
+    def start(self):
+        self.reset(400)
+        self.idle(8)
+
+    def settle_after_reset(self):
+        self.idle_until(self.chip.clear_until + 1)
+
+    # output
+
+    def write(self, description, root=CASES):
+        directory = os.path.join(root, self.name)
+        os.makedirs(directory, exist_ok=True)
+
+        events = []
+        for word in self.words:
+            if events and (word >> 28) == model.EVENT_IDLE and (events[-1] >> 28) == model.EVENT_IDLE:
+                total = (events[-1] & 0xFFFFFF) + (word & 0xFFFFFF)
+                if total <= 0xFFFFFF:
+                    events[-1] = (model.EVENT_IDLE << 28) | total
+                    continue
+            events.append(word)
+        if events[-1] != model.EVENT_END << 28:
+            events.append(model.EVENT_END << 28)
+
+        expect = [(mask << 16) | value for mask, value in self.chip.expect]
+        if len(events) > MAX_LINES or len(expect) + 1 > MAX_LINES:
+            raise RuntimeError('%s: case files exceed %d lines' % (self.name, MAX_LINES))
+
+        with open(os.path.join(directory, 'stim.hex'), 'w') as handle:
+            handle.write(''.join('%08x\n' % word for word in events))
+        with open(os.path.join(directory, 'expect.hex'), 'w') as handle:
+            handle.write(''.join('%08x\n' % word for word in expect))
+            handle.write('%08x\n' % (model.EVENT_END << 28))
+        with open(os.path.join(directory, 'expect.len'), 'w') as handle:
+            handle.write('%x\n' % len(expect))
+
+        counts = self.chip.counts
+        cycles = int(self.chip.core_cycles())
+        summary = {
+            'stim': len(events),
+            'expect': len(expect),
+            'frames': counts['frames'],
+            'cycles': cycles,
+        }
+        lines = [
+            'Case %s, generated by model/gen_cases.py from seed %d.' % (self.name, self.seed),
+            '',
+        ]
+        lines += description
+        if self.purpose:
+            lines += [''] + self.purpose
+        lines += [
+            '',
+            'Stimulus events          %d' % len(events),
+            'Expected drive words     %d' % len(expect),
+            'Drive frames             %d' % counts['frames'],
+            'Estimated core cycles    %d' % cycles,
+            '',
+            'Model counts: marks %d, extractions %d, solves %d, order swaps %d, orders kept %d,'
+            % (counts['marks'], counts['extractions'], counts['solves'], counts['swaps'], counts['kept']),
+            'late solves %d, short revolutions %d, saturated gradient elements %d, saturated'
+            % (counts['late'], counts['short'], counts['gradient_saturated']),
+            'substitution results %d, saturated amplitudes %d, saturated samples %d, nonzero'
+            % (counts['substitution_saturated'], counts['amplitude_saturated'], counts['sample_saturated']),
+            'samples %d.' % counts['sample_nonzero'],
+            '',
+            'Masked: status words 3 and 4 (solve cycles) in every status packet.',
+        ]
+        if counts['masked_frames']:
+            lines.append('Masked: status word 0 bit 5 (memory clear done) in %d frames committed while'
+                         % counts['masked_frames'])
+            lines.append('a memory clear may still run.')
+        with open(os.path.join(directory, 'case.txt'), 'w') as handle:
+            handle.write('\n'.join(lines) + '\n')
+        return summary
+
+
+# ---------------------------------------------------------------------------
+# Shared sequences
+# ---------------------------------------------------------------------------
+
+def gains(rng, low=0x2000, high=0x7000):
+    return [rng.randrange(low, high) for _ in range(16)]
+
+
+def tones_for(rng, harmonics, level):
+    tones = [(harmonic, level * rng.uniform(0.5, 1.0)) for harmonic in sorted(set(harmonics))]
+    tones.append((rng.randint(20, 40), level * 0.3))
+    return tones
+
+
+def standard_start(stimulus, harmonics, mu, leak, average, swap, orders, scale=5000, control=ADAPT | OUTPUT):
+    rng = stimulus.rng
+    stimulus.start()
+    stimulus.configure(control, harmonics, mu, leak, average, swap)
+    stimulus.registers(16, gains(rng))
+    mask = 0
+    for order in orders:
+        stimulus.load(order, OrderData(rng, scale))
+        mask |= 1 << order
+    stimulus.commit(mask)
+    stimulus.settle_after_reset()
+    return mask
+
+
+# ---------------------------------------------------------------------------
+# Runs
+# ---------------------------------------------------------------------------
+
+def run_smoke():
+    stimulus = Stimulus('smoke', 101)
+    rng = stimulus.rng
+    harmonics = [1, 3, 2, 4, 5, 6, 7, 8]
+    standard_start(stimulus, harmonics, mu=0x6000, leak=0, average=1, swap=32, orders=[0, 1])
+    stimulus.acoustics = Acoustics(rng, tones_for(rng, [1, 3], 7000))
+    stimulus.rotor.plan(3, [64] * 7)
+    stimulus.frames(3 + 64 * 6 + 40)
+    stimulus.control(ADAPT)
+    stimulus.frames(8)
+    stimulus.control(ADAPT | OUTPUT)
+    stimulus.frames(56)
+    stimulus.end()
+    return stimulus, [
+        'Reset, registers, orders 0 and 1 loaded and committed, revolutions of 64 frames with output',
+        'and adaptation on. Lock at the fourth mark, the first extraction at the fifth, and amplitudes',
+        'that move from the sixth mark on, with bank swaps 32 frames after each mark. CTRL.output is',
+        'cleared for eight frames while the amplitudes are nonzero.',
+    ]
+
+
+def run_workload():
+    stimulus = Stimulus('workload', 102)
+    rng = stimulus.rng
+    harmonics = [1, 2, 3, 4, 6, 8, 11, 0]
+    standard_start(stimulus, harmonics, mu=0xC000, leak=5, average=1, swap=40, orders=range(8), scale=6000)
+    stimulus.acoustics = Acoustics(rng, tones_for(rng, harmonics, 5000), hot=(5,))
+    stimulus.rotor.plan(2, [64] * 8)
+    state = {'marks': 0, 'since': None}
+
+    # register stream while a solve runs
+    def traffic(mark):
+        if mark:
+            state['marks'] += 1
+            state['since'] = 0
+            return
+        if state['since'] is None or state['marks'] < 5:
+            return
+        state['since'] += 1
+        if state['since'] > 14:
+            return
+        stimulus.registers(9, [0xC000, 5, 1, 40], quiet=False)
+        if state['since'] % 4 == 2:
+            speaker = rng.randrange(16)
+            stimulus.registers(16 + speaker, [rng.randrange(0x2000, 0x7000)])
+
+    for _ in range(2 + 64 * 8 + 12):
+        mark, _ = stimulus.rotor.peek()
+        if mark and state['marks'] == 5:
+            stimulus.marker(1)
+        if mark and state['marks'] == 7:
+            stimulus.marker(2)
+        traffic(stimulus.frame())
+    stimulus.end()
+    stimulus.purpose.append('The power window runs from the sixth mark to the eighth.')
+    return stimulus, [
+        'All eight orders loaded (harmonics 1, 2, 3, 4, 6, 8, 11 and 0) with sustained operation at 64',
+        'frames a revolution and frames close to the full port rate. From the fifth mark on every solve',
+        'overlaps the extraction of the last revolution and the synthesis of every frame, and a register',
+        'write stream (MU, LEAK, AVG and SWAP with unchanged values, and GAIN changes) runs during each',
+        'solve. Markers 1 and 2 bracket two full revolutions of steady operation.',
+    ]
+
+
+def run_config_in_solve():
+    stimulus = Stimulus('config_in_solve', 103)
+    rng = stimulus.rng
+    harmonics = [2, 5, 1, 3, 4, 6, 7, 9]
+    standard_start(stimulus, harmonics, mu=0x9000, leak=0, average=0, swap=32, orders=[0, 1, 2])
+    stimulus.acoustics = Acoustics(rng, tones_for(rng, [2, 5, 1], 6000))
+    stimulus.rotor.plan(2, [64] * 9)
+    marks = 0
+
+    def stream(order, commit):
+        data = OrderData(rng, 7000)
+        stimulus.idle_until(stimulus.chip.last_commit + model.QUIET)
+        stimulus.load(order, data)
+        if commit:
+            stimulus.commit(1 << order)
+
+    while marks < 9:
+        mark = stimulus.frame()
+        if not mark:
+            continue
+        marks += 1
+        if marks == 7:
+            stream(1, commit=True)
+        if marks == 8:
+            stream(2, commit=False)
+            stimulus.frames(40)
+            stimulus.commit(0x04)
+    stimulus.frames(44)
+    stimulus.end()
+    return stimulus, [
+        'Orders 0, 1 and 2 adapt at 64 frames a revolution. During the solve of the seventh mark the',
+        'matrix and factor of order 1 are replaced and committed before the bank swap, and during the',
+        'solve of the eighth mark those of order 2 are replaced with the commit after the swap. The',
+        'rewritten order keeps its amplitudes at that swap while the others move, and the next solve',
+        'uses exactly the new data.',
+    ]
+
+
+def run_bist_mid_solve():
+    stimulus = Stimulus('bist_mid_solve', 104)
+    rng = stimulus.rng
+    harmonics = [3, 1, 2, 4, 5, 6, 7, 8]
+    standard_start(stimulus, harmonics, mu=0xA000, leak=0, average=0, swap=32, orders=[0, 1])
+    stimulus.acoustics = Acoustics(rng, tones_for(rng, [3, 1], 6000))
+    stimulus.rotor.plan(2, [64] * 6)
+    for _ in range(7):
+        stimulus.until_mark()
+    stimulus.frames(1)
+
+    # BIST while the solve of the seventh mark runs
+    stimulus.idle_until(stimulus.chip.last_commit + model.DRIVE_BUSY)
+    stimulus.bist(100)
+    stimulus.wait_bist()
+    stimulus.settle_after_reset()
+    stimulus.frames(3)
+    stimulus.load(0, OrderData(rng, 5000))
+    stimulus.commit(0x01)
+
+    # the revolution cut by BIST must fail the steadiness check
+    stimulus.rotor.plan(73 - stimulus.rotor.phase, [64] * 4)
+    stimulus.until_mark()
+    for _ in range(4):
+        stimulus.until_mark()
+    stimulus.frames(44)
+    stimulus.end()
+    return stimulus, [
+        'Orders 0 and 1 adapt until their amplitudes are nonzero. bist_start is pulsed 100 smp_clk',
+        'cycles after the seventh mark frame, while that solve and the extraction of the previous',
+        'revolution run. No frames are sent until bist_done. Afterwards every order is unloaded and',
+        'u_err and u_amp read zero. Order 0 is reloaded and committed without a reset. Its first',
+        'outputs are zero, the revolution cut by the run is made unsteady (73 frames) so that it is',
+        'not extracted, and after the new lock the first solves start from zero errors and amplitudes.',
+    ]
+
+
+def run_extract_ahead():
+    stimulus = Stimulus('extract_ahead', 105)
+    rng = stimulus.rng
+    harmonics = [1, 2, 4, 7, 3, 5, 6, 8]
+    standard_start(stimulus, harmonics, mu=0x8000, leak=3, average=0, swap=34, orders=[0, 1, 2, 3])
+    stimulus.acoustics = Acoustics(rng, tones_for(rng, [1, 2, 4, 7], 5000))
+    stimulus.rotor.plan(2, [64] * 8)
+    plan = {
+        5: [(1, 256, False)],
+        6: [(3, 256, True)],
+        7: [(0, 128, False), (2, 128, False)],
+        8: [(1, 256, True)],
+        9: [(2, 192, True), (3, 64, False)],
+    }
+    marks = 0
+    while marks < 9:
+        if not stimulus.frame():
+            continue
+        marks += 1
+        if marks not in plan:
+            continue
+
+        # u_tm writes during the gradient of this solve
+        stimulus.idle_until(stimulus.chip.last_commit + model.QUIET)
+        mask = 0
+        for order, count, fresh in plan[marks]:
+            data = stimulus.orders[order]
+            if fresh:
+                data.perturb(60)
+            stimulus.memory(MATRIX, order, 0, data.matrix_words()[:count])
+            mask |= 1 << order
+        stimulus.commit(mask)
+    stimulus.frames(40)
+    stimulus.end()
+    return stimulus, [
+        'Four orders adapt at 64 frames a revolution. From the fifth mark on, long MATRIX packets',
+        'rewrite parts of u_tm during every solve, so the gradient is stalled by configuration writes',
+        'while the extractor averages the previous revolution into u_err. Some rewrites carry new',
+        'entries. Every prediction assumes that each solve sees u_err before the concurrent extraction.',
+    ]
+
+
+def run_reset_domains():
+    stimulus = Stimulus('reset_domains', 106)
+    rng = stimulus.rng
+    harmonics = [2, 1, 3, 4, 5, 6, 7, 8]
+    control = ADAPT | OUTPUT
+    standard_start(stimulus, harmonics, mu=0xA000, leak=0, average=0, swap=32, orders=[0, 1])
+    stimulus.acoustics = Acoustics(rng, tones_for(rng, [2, 1], 6000))
+    stimulus.rotor.plan(2, [64] * 9)
+    for _ in range(6):
+        stimulus.until_mark()
+    stimulus.frames(40)
+
+    # drive domain alone, between frames and ahead of a burst
+    stimulus.idle_until(stimulus.chip.last_commit + model.DRIVE_BUSY)
+    stimulus.control(control | RST_DRV)
+    stimulus.idle(25)
+    stimulus.frames(4)
+    stimulus.idle_until(stimulus.chip.last_commit + model.DRIVE_BUSY)
+    stimulus.control(control | RST_DRV)
+    stimulus.frame(spacing=0)
+    stimulus.frames(4)
+
+    # sample domain alone, between frames and ahead of a burst
+    stimulus.idle_until(stimulus.chip.last_commit + model.QUIET)
+    stimulus.control(control | RST_SMP)
+    stimulus.idle(25)
+    stimulus.registers(16, [0x7FFF])
+    stimulus.frames(3)
+    stimulus.idle_until(stimulus.chip.last_commit + model.QUIET)
+    stimulus.control(control | RST_SMP)
+    stimulus.frame(spacing=0, advance=False)
+    stimulus.idle(25)
+    stimulus.frames(6)
+
+    # core pipeline alone, during a solve
+    stimulus.until_mark()
+    stimulus.idle_until(stimulus.chip.last_commit + model.QUIET)
+    stimulus.control(control | RST_CORE)
+    stimulus.idle(25)
+    stimulus.commit(0x03)
+    stimulus.idle_until(stimulus.chip.clear_until + 1)
+    stimulus.rotor.plan(3, [64])
+    stimulus.frames(3 + 64 + 10)
+
+    # core pipeline alone, ahead of a burst
+    stimulus.idle_until(stimulus.chip.last_commit + model.QUIET)
+    stimulus.control(control | RST_CORE)
+    stimulus.rotor.plan(5, [64] * 6)
+    stimulus.frame(spacing=0)
+    stimulus.frames(2)
+    stimulus.idle_until(stimulus.chip.clear_until + 1)
+    stimulus.commit(0x03)
+    stimulus.frames(2 + 64 * 5 + 40)
+    stimulus.end()
+    return stimulus, [
+        'Orders 0 and 1 adapt to nonzero amplitudes. Then each soft reset is written alone through',
+        'CTRL, with adapt and output kept set. rst_drv between frames and right ahead of a SAMPLES',
+        'burst restarts the sequence number and nothing else. rst_smp between frames is harmless,',
+        'and a SAMPLES burst right behind it is dropped whole (no drive frame, not counted). rst_core',
+        'during a solve unloads every order, clears lock, banks and the revolution count, and a COMMIT',
+        'right behind it is held until the memory clear ends, and the next revolution is counted',
+        'afresh. rst_core right ahead of a SAMPLES burst gives a frame of a freshly reset pipeline.',
+        'After it the chip locks again and adapts from zero amplitudes with the configuration it kept.',
+    ]
+
+
+def run_reset_pin():
+    stimulus = Stimulus('reset_pin', 107)
+    rng = stimulus.rng
+    harmonics = [1, 4, 2, 3, 5, 6, 7, 8]
+    control = ADAPT | OUTPUT
+    standard_start(stimulus, harmonics, mu=0xB000, leak=1, average=0, swap=32, orders=[0])
+    stimulus.acoustics = Acoustics(rng, tones_for(rng, [1], 7000))
+    stimulus.rotor.plan(2, [64] * 6)
+    for _ in range(6):
+        stimulus.until_mark()
+    stimulus.frames(40)
+
+    def restart():
+        stimulus.idle(3)
+        stimulus.commit(0x01)
+        stimulus.settle_after_reset()
+        stimulus.rotor.plan(None, [])
+
+    # inside a REGISTER burst, whose tail would read as a COMMIT
+    stimulus.idle_until(stimulus.chip.last_commit + model.DRIVE_BUSY)
+    stimulus.port_words([REGISTER | 16, 0x1111, 0x2222, 0x3333])
+    stimulus.reset(200)
+    stimulus.port_words([COMMIT, 0x0002])
+    stimulus.idle(1)
+    restart()
+    stimulus.frames(4)
+
+    # inside a SAMPLES burst, early and at its last word
+    for cut in (9, 31):
+        stimulus.idle_until(stimulus.chip.last_commit + model.DRIVE_BUSY - cut)
+        data = stimulus.acoustics.samples(0.25)
+        stimulus.port_words([SAMPLES] + data[:cut])
+        stimulus.reset(200)
+        stimulus.port_words(data[cut:])
+        stimulus.idle(1)
+        restart()
+        stimulus.frames(3)
+
+    # between frames at several offsets
+    for offset in (100, 137, 211):
+        stimulus.idle_until(stimulus.chip.last_commit + offset)
+        stimulus.reset(200)
+        restart()
+        stimulus.frames(3)
+
+    # inside a MATRIX burst of an order that is not used again
+    stimulus.idle_until(stimulus.chip.last_commit + model.DRIVE_BUSY)
+    junk = OrderData(rng, 3000).matrix_words()[:20]
+    payload = [MATRIX | (3 << 9)]
+    for word in junk:
+        payload += [(word >> (16 * position)) & 0xFFFF for position in range(4)]
+    stimulus.port_words(payload[:45])
+    stimulus.reset(200)
+    stimulus.port_words(payload[45:])
+    stimulus.idle(3)
+
+    # configuration again, orders kept in u_tm and u_ch
+    stimulus.configure(control, harmonics, 0xB000, 1, 0, 32)
+    stimulus.registers(16, gains(rng))
+    stimulus.commit(0x01)
+    stimulus.settle_after_reset()
+    stimulus.rotor.plan(2, [64] * 6)
+    for _ in range(6):
+        stimulus.until_mark()
+    stimulus.frames(40)
+    stimulus.end()
+    return stimulus, [
+        'Order 0 adapts to nonzero amplitudes, then rst_n is pulsed for 200 ns: inside a REGISTER',
+        'burst whose tail would read as a COMMIT, inside a SAMPLES burst (after 9 and after 31 of its',
+        '32 samples), between frames at 100, 137 and 211 smp_clk cycles after the last frame, and inside',
+        'a MATRIX burst of an unused order. A COMMIT of order 0 placed 3 idle cycles after each release',
+        'is accepted and held until the memory clear ends. The tail of every cut burst is dropped (the',
+        'tail of the first would commit order 1). After the last reset the registers are written again',
+        'and order 0 is committed without reloading, since u_tm and u_ch keep their contents through',
+        'rst_n, and the chip locks and adapts again from zero amplitudes.',
+    ]
+
+
+def run_tach_range():
+    stimulus = Stimulus('tach_range', 108, spacing=35)
+    rng = stimulus.rng
+    harmonics = [1, 2, 5, 3, 4, 6, 7, 8]
+    standard_start(stimulus, harmonics, mu=0xE000, leak=0, average=0, swap=32, orders=[0, 2])
+    stimulus.acoustics = Acoustics(rng, tones_for(rng, [1, 5], 6000))
+
+    # lock and adapt at 64 frames, then the tach stops
+    stimulus.rotor.plan(2, [64] * 5)
+    for _ in range(6):
+        stimulus.until_mark()
+    stimulus.frames(1024 + 5)
+
+    # 1023 frames a revolution after the stop
+    stimulus.rotor.plan(2, [1023] * 2 + [130])
+    for _ in range(3):
+        stimulus.until_mark()
+    stimulus.frames(70)
+    stimulus.control(ADAPT | OUTPUT | CLEAR)
+    stimulus.until_mark()
+    stimulus.frames(8)
+    stimulus.end()
+    return stimulus, [
+        'Lock at 64 frames a revolution and adaptation of orders 0 and 2 to nonzero amplitudes. The',
+        'tach then stops while locked: outputs stay on at point 127 until the 1024th frame after the',
+        'mark, which clears lock, raises the tach alarm and zeroes the outputs. The tach restarts at',
+        '1023 frames a revolution and locks after two revolutions, with points placed at N_prev 1023',
+        'and a solve that moves the amplitudes again. After CTRL.clear a revolution of 130 frames',
+        '(changed by more than N/8, and short) clears lock and raises tach and short_rev again.',
+    ]
+
+
+def run_errors():
+    stimulus = Stimulus('errors', 109)
+    rng = stimulus.rng
+    harmonics = [1, 2, 3, 4, 5, 6, 7, 8]
+    standard_start(stimulus, harmonics, mu=0x7000, leak=2, average=0, swap=40, orders=[0, 1])
+    stimulus.acoustics = Acoustics(rng, tones_for(rng, [1, 2], 6000))
+    stimulus.rotor.plan(2, [64] * 5 + [60])
+    stimulus.frames(4)
+
+    # headers and lengths
+    for header in (0x0000, 0x6123, 0xF1FF):
+        stimulus.packet([header, 0x1234])
+    stimulus.frames(2)
+    data = stimulus.acoustics.samples(0.0)
+    stimulus.packet([SAMPLES] + data[:31])
+    stimulus.packet([SAMPLES] + data + [0x0101])
+    stimulus.packet([SAMPLES])
+    stimulus.packet([COMMIT])
+    stimulus.packet([COMMIT, 0x00FF, 0x00FF])
+    stimulus.frames(2)
+
+    # partial group, words past the region, register holes
+    fresh = OrderData(rng, 9000).matrix_words()
+    quad = [(fresh[10] >> (16 * position)) & 0xFFFF for position in range(4)]
+    stimulus.packet([MATRIX | 10] + quad + [0x1357, 0x2468])
+    stimulus.memory(MATRIX, 0, 254, fresh[254:256] + [0x7FFF7FFF7FFF7FFF])
+    stimulus.memory(FACTOR, 1, 70, stimulus.orders[1].factor_words()[70:72] + [0x7FFF7FFF7FFF7FFF])
+    stimulus.registers(11, [0, 40, 0x1234, 0x5678, 0x9ABC, 0x5000])
+    stimulus.registers(31, [0x3000, 0x0000])
+    stimulus.packet([COMMIT | 0x0ABC, 0x5A03])
+    stimulus.frames(4)
+
+    # fields that are ignored
+    stimulus.packet([REGISTER | (5 << 9), 0xFFC3, 0xFF81, 0xFF82])
+    stimulus.packet([REGISTER | (7 << 9) | 10, 0xFFE2, 0xFFF8, 0xFF28])
+    stimulus.header_noise = True
+    stimulus.frames(4)
+
+    # counter saturation, then clear
+    stimulus.idle_until(stimulus.chip.last_commit + model.QUIET)
+    for _ in range(262):
+        stimulus.packet([0x9000], quiet=False)
+    stimulus.frames(2)
+    stimulus.control(ADAPT | OUTPUT | CLEAR)
+    stimulus.frames(2)
+    stimulus.packet([0xE000])
+    for _ in range(2):
+        stimulus.until_mark()
+
+    # a late solve: SWAP 1 and a second frame right behind the mark
+    stimulus.until_mark()
+    stimulus.frames(44)
+    stimulus.registers(12, [1])
+    stimulus.until_mark()
+    stimulus.frame()
+    stimulus.idle_until(stimulus.chip.last_commit + model.SOLVE_DONE + 20)
+    stimulus.frames(3)
+    stimulus.registers(12, [40])
+
+    # a revolution of 60 frames: out of range and short
+    stimulus.until_mark()
+    stimulus.until_mark()
+    stimulus.frames(6)
+    stimulus.control(ADAPT | OUTPUT | CLEAR)
+    stimulus.frames(2)
+    stimulus.packet([0x0000])
+    stimulus.frames(2)
+    stimulus.end()
+    return stimulus, [
+        'Bad headers (types 0, 6 and 15), SAMPLES of 31, 33 and 0 words, COMMIT of 0 and 2 words, a',
+        'MATRIX packet with a trailing group of two words, MATRIX and FACTOR packets whose last group',
+        'lies past the region (it would hit order 1 in u_tm if written), and REGISTER writes to',
+        'addresses 13 to 15 and 32. Header fields and register bits that are ignored carry ones, and',
+        'later SAMPLES headers carry random low bits. Alarms bad_header and length_error, the error',
+        'counter up to its saturation at 255, CTRL.clear, a solve_late alarm with SWAP 1 and the swap',
+        'made at the first frame after the solve, and a revolution of 60 frames raising tach and',
+        'short_rev.',
+    ]
+
+
+def run_bank_per_order():
+    stimulus = Stimulus('bank_per_order', 110)
+    rng = stimulus.rng
+    harmonics = [1, 3, 2, 5, 4, 6, 7, 8]
+    standard_start(stimulus, harmonics, mu=0x8000, leak=0, average=2, swap=32, orders=[0, 1, 2, 3])
+    stimulus.acoustics = Acoustics(rng, tones_for(rng, [1, 3, 2, 5], 6000))
+    stimulus.rotor.plan(2, [64] * 10)
+    for _ in range(7):
+        stimulus.until_mark()
+
+    # order 2 matrix rewritten during the solve of the seventh mark, no commit
+    stimulus.idle_until(stimulus.chip.last_commit + model.QUIET)
+    fresh = OrderData(rng, 9000).matrix_words()
+    stimulus.memory(MATRIX, 2, 64, fresh[64:80])
+    for _ in range(2):
+        stimulus.until_mark()
+    stimulus.frames(40)
+    stimulus.commit(0x04)
+    stimulus.until_mark()
+    stimulus.frames(44)
+    stimulus.end()
+    return stimulus, [
+        'Orders 0 to 3 adapt at 64 frames a revolution. During the solve of the seventh mark sixteen',
+        'matrix words of order 2 are rewritten without a commit. That order keeps exactly its',
+        'amplitudes and bank through the swaps of the seventh, eighth and ninth marks while the others',
+        'move on. It is committed after the ninth swap and the solve of the tenth mark adapts it',
+        'again with the new matrix words.',
+    ]
+
+
+def run_random(name, seed, jump, factor):
+    stimulus = Stimulus(name, seed)
+    rng = stimulus.rng
+    harmonics = [rng.randint(1, 12) for _ in range(8)]
+    harmonics[rng.randrange(8)] = 0
+    loaded = sorted(rng.sample(range(8), 3))
+    mu = rng.randrange(0x8000, 0x10000)
+    leak = rng.choice([0, 0, 4])
+    average = rng.choice([0, 1, 2])
+    swap = rng.randint(34, 90)
+    stimulus.start()
+    stimulus.configure(ADAPT | OUTPUT, harmonics, mu, leak, average, swap)
+    stimulus.registers(16, gains(rng, 0x1000, 0xC000))
+    for position, order in enumerate(loaded):
+        if position == 2:
+            stimulus.load(order, OrderData(rng, 32767, raw_factor=factor))
+        else:
+            stimulus.load(order, OrderData(rng, rng.randint(2500, 9000)))
+    stimulus.commit((1 << loaded[0]) | (1 << loaded[1]))
+    stimulus.settle_after_reset()
+    stimulus.header_noise = True
+    tones = tones_for(rng, [harmonics[k] for k in loaded], 6000) + [(harmonics[loaded[2]], 16000)]
+    stimulus.acoustics = Acoustics(rng, tones, hot=(3, 7, 11, 19, 23, 29))
+
+    # revolutions with jitter inside N/8, and a jump that loses lock
+    lengths = []
+    base = rng.randint(64, 72)
+    length = base
+    for index in range(8):
+        if jump and index == 5:
+            length = length + length // 4 + 3
+            base = length
+        elif rng.random() < 0.75:
+            length = min(base + 10, length + rng.randint(0, length // 8))
+        else:
+            length = max(base - 6, 64, length - rng.randint(1, length // 8))
+        lengths.append(length)
+    stimulus.rotor.plan(2, lengths)
+    total = 2 + sum(lengths) + 40
+    stimulus.purpose.append('Revolution lengths: %s.' % ', '.join(str(n) for n in lengths))
+    stimulus.purpose.append('Harmonics %s, MU 0x%04x, LEAK %d, AVG %d, initial SWAP %d, orders %s.'
+                         % (harmonics, mu, leak, average, swap, loaded))
+
+    # planned events, retried a few frames later while unsafe
+    kinds = (['gain'] * 12 + ['harmonic'] * 5 + ['step'] * 4 + ['average'] * 3 + ['swap'] * 3
+             + ['clear'] * 3 + ['matrix'] * 2 + ['factor'])
+    schedule = [(rng.randrange(20, total - 30), kind) for kind in kinds]
+    schedule.append((rng.randrange(total // 3, total // 2), 'raw'))
+    schedule.append((rng.randrange(total * 5 // 8, total * 6 // 8), 'output'))
+    schedule.append((rng.randrange(total * 6 // 8, total * 7 // 8), 'adapt'))
+    schedule.sort()
+    state = {'control': ADAPT | OUTPUT}
+
+    def perform(kind):
+        chip = stimulus.chip
+        now = max(stimulus.now(), chip.last_commit + model.QUIET)
+        if kind in ('harmonic', 'average') and chip.extract_busy(now):
+            return False
+        if kind == 'step' and chip.solve_busy(now):
+            return False
+        if kind == 'swap' and chip.pending_swap is not None:
+            return False
+        stimulus.idle_until(now)
+        if kind == 'gain':
+            speaker = rng.randrange(16)
+            stimulus.registers(16 + speaker, [rng.randrange(0, 0x10000)])
+        elif kind == 'harmonic':
+            order = rng.choice(loaded + [rng.randrange(8)])
+            harmonics[order] = rng.choice([0, rng.randint(1, 15), rng.randint(16, 127)])
+            stimulus.registers(1 + order, [harmonics[order]])
+        elif kind == 'step':
+            stimulus.registers(9, [rng.randrange(0x4000, 0x10000), rng.choice([0, 0, 3, 7])])
+        elif kind == 'average':
+            stimulus.registers(11, [rng.randrange(3)])
+        elif kind == 'swap':
+            stimulus.registers(12, [rng.choice([rng.randint(34, 60), rng.randint(100, 255)])])
+        elif kind == 'clear':
+            stimulus.control(state['control'] | CLEAR)
+        elif kind == 'output':
+            stimulus.control(ADAPT)
+            stimulus.frames(rng.randint(3, 12))
+            stimulus.idle_until(chip.last_commit + model.QUIET)
+            stimulus.control(ADAPT | OUTPUT)
+        elif kind == 'adapt':
+            stimulus.control(OUTPUT)
+            stimulus.frames(rng.randint(20, 40))
+            stimulus.idle_until(chip.last_commit + model.QUIET)
+            stimulus.control(ADAPT | OUTPUT)
+        elif kind == 'matrix':
+            order = rng.choice(loaded[:2])
+            fresh = OrderData(rng, rng.randint(3000, 9000)).matrix_words()
+            first = rng.randrange(0, 240)
+            stimulus.memory(MATRIX, order, first, fresh[first:first + rng.randint(1, 16)])
+            stimulus.commit(1 << order)
+        elif kind == 'factor':
+            order = rng.choice(loaded[:2])
+            stimulus.memory(FACTOR, order, 0, stimulus.orders[order].factor_words()[:rng.randint(8, 72)])
+            stimulus.commit(1 << order)
+        elif kind == 'raw':
+            stimulus.commit(1 << loaded[2])
+        return True
+
+    frame = 0
+    while frame < total:
+        stimulus.frame(rng.randint(34, 44))
+        frame += 1
+        while schedule and schedule[0][0] <= frame:
+            due, kind = schedule.pop(0)
+            if not perform(kind):
+                schedule.append((frame + 3, kind))
+                schedule.sort()
+            frame = stimulus.chip.counts['frames']
+    stimulus.end()
+    kind = 'saturates the substitution' if factor == 'wild' else 'lets its saturated gradient through'
+    story = [
+        'Random but legal traffic from seed %d. Three orders are loaded, the third committed later' % seed,
+        'with a full-scale matrix and a factor that %s.' % kind,
+        'Harmonics include 0 and values above 15. MU, LEAK, AVG and SWAP change only where no',
+        'extraction or solve can see the change half way. Gains change, output and adaptation are',
+        'switched off for a while in the second half, partial matrix and factor rewrites are followed',
+        'by commits, and CTRL.clear is written. Frames are spaced 34 to 44 smp_clk cycles, and',
+        'revolution lengths jitter inside N/8, so that a shorter revolution loses its last point and',
+        'is not extracted.',
+    ]
+    if jump:
+        story.append('One revolution jumps by a quarter, which loses lock until two steady ones follow.')
+    return stimulus, story
+
+
+RUNS = [
+    ('smoke', run_smoke),
+    ('workload', run_workload),
+    ('config_in_solve', run_config_in_solve),
+    ('bist_mid_solve', run_bist_mid_solve),
+    ('extract_ahead', run_extract_ahead),
+    ('reset_domains', run_reset_domains),
+    ('reset_pin', run_reset_pin),
+    ('tach_range', run_tach_range),
+    ('errors', run_errors),
+    ('bank_per_order', run_bank_per_order),
+    ('random_a', lambda: run_random('random_a', 111, jump=False, factor='tame')),
+    ('random_b', lambda: run_random('random_b', 112, jump=True, factor='wild')),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Write the testbench cases into tests/cases.')
+    parser.add_argument('runs', nargs='*', help='runs to write (default: all)')
+    parser.add_argument('--output', default=CASES, help='case folder (default: tests/cases)')
+    arguments = parser.parse_args()
+    names = arguments.runs or [name for name, _ in RUNS]
+    table = dict(RUNS)
+    for name in names:
+        if name not in table:
+            parser.error('unknown run %s' % name)
+    print('%-16s %8s %8s %7s %9s' % ('run', 'stim', 'expect', 'frames', 'cycles'))
+    for name in names:
+        stimulus, description = table[name]()
+        summary = stimulus.write(description, arguments.output)
+        print('%-16s %8d %8d %7d %9d' % (name, summary['stim'], summary['expect'],
+                                         summary['frames'], summary['cycles']))
+
+
+if __name__ == '__main__':
+    main()
