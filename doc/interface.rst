@@ -155,13 +155,15 @@ Word  Content
 0     0 locked, 1 alarm, 2 ``bist_done``, 3 ``bist_fail``, 4 BIST running, 5 memory
       clear done, 15:8 ``active`` mask
 1     7:0 ``ready`` mask, 15:8 ``bank`` mask
-2     9:0 revolution length ``N`` in frames (0 until the first full revolution)
+2     9:0 revolution length ``N`` in frames (0 until the first full revolution, and
+      0 after a stopped tach, whose revolution counts as 1,024)
 3     length of the last solve in cycles, saturating at 0xFFFF
 4     longest solve since the last reset or clear, saturating
 5     alarms: 0 ``fifo_overflow``, 1 ``bad_header``, 2 ``length_error``, 3 ``tach``,
       4 ``short_rev``, 5 ``extract_overrun``, 6 ``solve_late``
 6     7:0 bad header and length errors, 15:8 FIFO overflows (each saturating at 255)
-7     revolutions completed (mod 65536)
+7     revolutions closed by a mark, valid or not (mod 65536); not cleared by
+      ``CTRL.clear``
 ====  ==================================================================================
 
 5 Requests that meet

@@ -142,7 +142,7 @@ their burst, and the overflow alarm is set.
 Type        Name      Payload                           Action
 ==========  ========  ================================  ================================
 ``0x1``     SAMPLES   exactly 32 words, channel 0 first  one sample frame, committed at
-                                                        its last word
+                                                        the end of its burst
 ``0x2``     MATRIX    4n words                          n writes to ``u_tm``, order
                                                         ``order``, from word ``base``
 ``0x3``     FACTOR    4n words                          n writes to ``u_ch``, order
