@@ -1,0 +1,422 @@
+// ============================================================================
+// drive_checker.sv : drive port comparison, framing and pin checks
+// ============================================================================
+
+module drive_checker (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        drv_clk,
+  input  logic        drv_valid,
+  input  logic [15:0] drv_data,
+  input  logic        sts_lock,
+  input  logic        sts_alarm,
+  input  logic        bist_done,
+  input  logic        bist_fail,
+  input  logic        bist_quiet,
+  input  var int      drive_resets,
+  input  var real     period_ns,
+  output logic        stalled,
+  output int          expected_words,
+  output int          received_words,
+  output int          frames,
+  output int          errors,
+  output int          longest_solve
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Limits
+  // ==========================================================================
+  localparam int  expect_depth       = 262144;
+  localparam int  report_limit       = 12;
+  localparam int  stall_cycles       = 200000;
+  localparam int  solve_limit        = 4000;
+  localparam int  pin_window_cycles  = 8;
+  localparam int  sample_words       = 16;
+  localparam int  status_words       = 8;
+  localparam bit [11:0] first_sequence = 12'd0;
+
+  typedef enum logic [1:0] {NO_PACKET, SAMPLE_PACKET, STATUS_PACKET} packet_type;
+
+  // ==========================================================================
+  // Expected words
+  // ==========================================================================
+  logic [31:0] expected [0:expect_depth-1];
+  logic [31:0] length_word [0:0];
+
+  // Every variable starts from its declaration, so that a run from a random
+  // start state sees the same bench state at time zero.
+  int    expected_count = 0;
+  int    received_count = 0;
+  int    frame_count    = 0;
+  int    error_count    = 0;
+  int    solve_maximum  = 0;
+  logic  stall_seen     = 0;
+
+  assign expected_words = expected_count;
+  assign received_words = received_count;
+  assign frames         = frame_count;
+  assign errors         = error_count;
+  assign longest_solve  = solve_maximum;
+  assign stalled        = stall_seen;
+
+  string test_name;
+  string case_folder;
+  string expect_path;
+  string length_path;
+  int    file;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "smoke";
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "tests/cases";
+    expect_path = {case_folder, "/", test_name, "/expect.hex"};
+    length_path = {case_folder, "/", test_name, "/expect.len"};
+
+    file = $fopen(length_path, "r");
+    if (file == 0) begin
+      report($sformatf("cannot open %s", length_path));
+    end else begin
+      $fclose(file);
+      $readmemh(length_path, length_word);
+      expected_count = int'(length_word[0]);
+    end
+
+    file = $fopen(expect_path, "r");
+    if (file == 0) begin
+      report($sformatf("cannot open %s", expect_path));
+    end else begin
+      $fclose(file);
+      $readmemh(expect_path, expected);
+    end
+
+    if (expected_count > expect_depth)
+      report($sformatf("expect.len gives %0d words, more than %0d", expected_count, expect_depth));
+  end
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+  task automatic report(input string message);
+    error_count++;
+    if (error_count <= report_limit)
+      $display("ERROR at %0d ns: %s", $rtoi($realtime), message);
+    if (error_count == report_limit)
+      $display("ERROR further errors are counted but not shown");
+  endtask
+
+  function automatic string field_name(input packet_type kind, input int offset);
+    if (kind == SAMPLE_PACKET) begin
+      if (offset == 0)
+        return "sample header";
+      return $sformatf("speaker %0d", offset - 1);
+    end
+    if (kind == STATUS_PACKET) begin
+      case (offset)
+        0: return "status header";
+        1: return "status 0 (flags)";
+        2: return "status 1 (ready, bank)";
+        3: return "status 2 (revolution length)";
+        4: return "status 3 (last solve)";
+        5: return "status 4 (longest solve)";
+        6: return "status 5 (alarms)";
+        7: return "status 6 (error counts)";
+        8: return "status 7 (revolutions)";
+        default: return "status";
+      endcase
+    end
+    return "outside any packet";
+  endfunction
+
+  // ==========================================================================
+  // Output sampling
+  // ==========================================================================
+  // Outputs are captured at every falling edge of clk and used at the next
+  // rising edge of drv_clk, half a core cycle later. This gives the value the
+  // pins hold at the rising edge without racing the registers that launch on
+  // it, whatever the duty cycle of drv_clk.
+  logic        sampled_valid   = 0;
+  logic [15:0] sampled_data    = '0;
+  logic [3:0]  sampled_pins    = '0;
+  logic        sampled_reset_n = 0;
+  int          released_cycles = 0;
+  logic        settled         = 0;
+  logic        unknown_seen    = 0;
+
+  always @(negedge clk) begin
+    sampled_valid = drv_valid;
+    sampled_data = drv_data;
+    sampled_pins = {bist_fail, bist_done, sts_alarm, sts_lock};
+    sampled_reset_n = rst_n;
+  end
+
+  // ==========================================================================
+  // Framing state
+  // ==========================================================================
+  packet_type  packet              = NO_PACKET;
+  int          offset              = 0;
+  int          packet_length       = 0;
+  logic        previous_valid      = 0;
+  logic        want_status         = 0;
+  logic        restart             = 1;
+  logic        drive_reset_pending = 0;
+  int          drive_resets_seen   = 0;
+  logic [11:0] frame_sequence      = '0;
+  logic [11:0] last_sequence       = '0;
+  logic        previous_unlocked   = 1;
+  logic [15:0] last_solve          = '0;
+  realtime     header_time         = 0;
+  logic [15:0] sample_buffer [0:sample_words-1];
+  logic [15:0] status_buffer [0:status_words-1];
+
+  // status pin history
+  logic [3:0]  pin_value           = '0;
+  logic [3:0]  pin_before          = '0;
+  realtime     pin_change [0:3]    = '{default: 0};
+
+  // ==========================================================================
+  // Drive port word handling
+  // ==========================================================================
+  task automatic compare_word(input logic [15:0] word);
+    logic [15:0] mask;
+    logic [15:0] value;
+
+    if (received_count >= expected_count) begin
+      if (received_count == expected_count)
+        report($sformatf("word %0d frame %0d %s: 0x%04h arrived after the last expected word",
+                         received_count, frame_sequence, field_name(packet, offset), word));
+      return;
+    end
+
+    mask = expected[received_count][31:16];
+    value = expected[received_count][15:0];
+    if ((word & mask) !== (value & mask))
+      report($sformatf("word %0d frame %0d %s: got 0x%04h, expected 0x%04h under mask 0x%04h",
+                       received_count, frame_sequence, field_name(packet, offset), word, value, mask));
+  endtask
+
+  task automatic start_packet(input logic [15:0] word);
+    logic [3:0]  kind;
+    logic [11:0] sequence_number;
+
+    kind = word[15:12];
+    sequence_number = word[11:0];
+
+    if (kind == 4'h1) begin
+      packet = SAMPLE_PACKET;
+      packet_length = sample_words;
+      if (want_status && !drive_reset_pending)
+        report($sformatf("sample header 0x%04h where the status header of frame %0d was due",
+                         word, frame_sequence));
+      if (restart) begin
+        if (sequence_number != first_sequence)
+          report($sformatf("first frame after reset has sequence %0d, not %0d",
+                           sequence_number, first_sequence));
+      end else if (drive_reset_pending && sequence_number == first_sequence) begin
+        drive_reset_pending = 0;
+      end else if (sequence_number != last_sequence + 12'd1) begin
+        report($sformatf("sample header sequence %0d follows %0d", sequence_number, last_sequence));
+      end
+      restart = 0;
+      frame_sequence = sequence_number;
+      last_sequence = sequence_number;
+      want_status = 1;
+      header_time = $realtime;
+    end else if (kind == 4'h2) begin
+      packet = STATUS_PACKET;
+      packet_length = status_words;
+      if (!want_status)
+        report($sformatf("status header 0x%04h without a sample frame before it", word));
+      else if (sequence_number != frame_sequence)
+        report($sformatf("status header sequence %0d in frame %0d", sequence_number, frame_sequence));
+      want_status = 0;
+    end else begin
+      packet = NO_PACKET;
+      packet_length = 0;
+      report($sformatf("word 0x%04h has no packet type of the drive port", word));
+    end
+  endtask
+
+  task automatic check_pin(input int index, input logic bit_value, input string name);
+    logic recent;
+
+    recent = pin_change[index] >= header_time - pin_window_cycles * 4.0 * period_ns;
+    if (pin_value[index] === bit_value)
+      return;
+    if (recent && pin_before[index] === bit_value)
+      return;
+    report($sformatf("frame %0d: pin %s is %0b but status 0 gives %0b",
+                     frame_sequence, name, pin_value[index], bit_value));
+  endtask
+
+  task automatic finish_status_packet();
+    logic unlocked;
+    logic any_sample;
+
+    check_pin(0, status_buffer[0][0], "sts_lock");
+    check_pin(1, status_buffer[0][1], "sts_alarm");
+    check_pin(2, status_buffer[0][2], "bist_done");
+    check_pin(3, status_buffer[0][3], "bist_fail");
+
+    // a solve length is reported when it first appears
+    if (status_buffer[3] != last_solve && int'(status_buffer[3]) > solve_limit)
+      report($sformatf("frame %0d: last solve took %0d cycles", frame_sequence, status_buffer[3]));
+    if (int'(status_buffer[4]) > solve_maximum && int'(status_buffer[4]) > solve_limit)
+      report($sformatf("frame %0d: longest solve is %0d cycles", frame_sequence, status_buffer[4]));
+    last_solve = status_buffer[3];
+    if (int'(status_buffer[4]) > solve_maximum)
+      solve_maximum = int'(status_buffer[4]);
+
+    // Outputs are zero without lock. The status is sampled at the hand-off,
+    // so the check waits for two unlocked frames in a row to stay clear of a
+    // mark that lands between synthesis and hand-off.
+    unlocked = !status_buffer[0][0];
+    any_sample = 0;
+    for (int index = 0; index < sample_words; index++)
+      any_sample |= |sample_buffer[index];
+    if (unlocked && previous_unlocked && any_sample)
+      report($sformatf("frame %0d: nonzero samples while the tracker is not locked", frame_sequence));
+    previous_unlocked = unlocked;
+
+    // a frame counts once its status packet is complete
+    frame_count++;
+  endtask
+
+  task automatic drive_word(input logic [15:0] word);
+    if (bist_quiet)
+      report($sformatf("drv_valid high with word 0x%04h while the memory BIST runs", word));
+
+    if (packet != NO_PACKET && offset == packet_length + 1)
+      packet = NO_PACKET;
+
+    if (packet == NO_PACKET) begin
+      if (previous_valid)
+        report($sformatf("word 0x%04h follows a packet without an idle cycle", word));
+      start_packet(word);
+      offset = 0;
+    end else begin
+      offset++;
+      if (packet == SAMPLE_PACKET)
+        sample_buffer[offset-1] = word;
+      else
+        status_buffer[offset-1] = word;
+    end
+
+    compare_word(word);
+    received_count++;
+
+    if (packet != NO_PACKET && offset == packet_length) begin
+      if (packet == STATUS_PACKET)
+        finish_status_packet();
+      offset = packet_length + 1;
+    end
+  endtask
+
+  task automatic drive_idle();
+    if (packet != NO_PACKET && offset < packet_length) begin
+      if (!drive_reset_pending)
+        report($sformatf("frame %0d: %s cut after %0d of %0d words", frame_sequence,
+                         packet == SAMPLE_PACKET ? "sample frame" : "status packet", offset, packet_length));
+      want_status = 0;
+    end
+    packet = NO_PACKET;
+  endtask
+
+  task automatic drive_reset();
+    packet = NO_PACKET;
+    want_status = 0;
+    restart = 1;
+    drive_reset_pending = 0;
+    previous_unlocked = 1;
+  endtask
+
+  // ==========================================================================
+  // Drive port monitor
+  // ==========================================================================
+  int idle_cycles = 0;
+
+  // drv_clk may stop while rst_n is low
+  always @(negedge rst_n)
+    drive_reset();
+
+  always @(posedge drv_clk) begin
+    if (pin_value !== sampled_pins) begin
+      for (int index = 0; index < 4; index++)
+        if (pin_value[index] !== sampled_pins[index]) begin
+          pin_before[index] = pin_value[index];
+          pin_change[index] = $realtime;
+        end
+      pin_value = sampled_pins;
+    end
+
+    if (drive_resets != drive_resets_seen) begin
+      drive_resets_seen = drive_resets;
+      drive_reset_pending = 1;
+    end
+
+    if (sampled_reset_n !== 1'b1) begin
+      if (sampled_valid === 1'b1 && settled)
+        report("drv_valid high while rst_n is low");
+      drive_reset();
+    end else if (sampled_valid === 1'b1) begin
+      drive_word(sampled_data);
+      idle_cycles = 0;
+    end else begin
+      drive_idle();
+    end
+    previous_valid = sampled_valid === 1'b1;
+  end
+
+  // ==========================================================================
+  // Stall watchdog
+  // ==========================================================================
+  always @(posedge clk) begin
+    idle_cycles++;
+    if (idle_cycles == stall_cycles)
+      stall_seen = 1;
+  end
+
+  // ==========================================================================
+  // Drive clock period
+  // ==========================================================================
+  realtime last_rise  = 0;
+  logic    rise_valid = 0;
+
+  always @(negedge rst_n)
+    rise_valid = 0;
+
+  always @(posedge drv_clk) begin
+    if (rst_n !== 1'b1) begin
+      rise_valid = 0;
+    end else begin
+      if (rise_valid && ($realtime - last_rise > 4.0 * period_ns + 0.01 ||
+                         $realtime - last_rise < 4.0 * period_ns - 0.01))
+        report($sformatf("drv_clk period %0.3f ns, not 4 x %0.3f ns", $realtime - last_rise, period_ns));
+      last_rise = $realtime;
+      rise_valid = 1;
+    end
+  end
+
+  // ==========================================================================
+  // Unknown outputs
+  // ==========================================================================
+  // Outputs are judged only from 16 core cycles after the first release of
+  // rst_n, because a run from a random start state holds arbitrary values
+  // until the reset has reached every register.
+  always @(negedge clk) begin
+    if (!settled) begin
+      if (rst_n === 1'b1)
+        released_cycles++;
+      settled = released_cycles >= 16;
+    end else if (!unknown_seen) begin
+      if ($isunknown({drv_clk, drv_valid, drv_data, sts_lock, sts_alarm, bist_done, bist_fail})) begin
+        report($sformatf("unknown output: drv_clk %b drv_valid %b drv_data %b sts_lock %b sts_alarm %b bist_done %b bist_fail %b",
+                         drv_clk, drv_valid, drv_data, sts_lock, sts_alarm, bist_done, bist_fail));
+        unknown_seen = 1;
+      end
+    end
+  end
+
+endmodule

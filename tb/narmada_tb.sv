@@ -1,0 +1,390 @@
+// ============================================================================
+// narmada_tb.sv : chip testbench with stimulus player and verdict
+// ============================================================================
+
+module narmada_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+  localparam int  stimulus_depth  = 262144;
+  localparam real smp_period      = 40.0;
+  localparam real smp_offset      = 3.1;
+  localparam real drive_delay     = 10.0;
+  localparam real power_on_reset  = 200.0;
+  localparam int  bist_settle     = 400;
+  localparam int  drain_cycles    = 20000;
+  localparam int  quiet_cycles    = 2000;
+
+  // ==========================================================================
+  // Pins
+  // ==========================================================================
+  logic        clk        = 0;
+  logic        rst_n      = 1;
+  logic        tach       = 0;
+  logic        test_mode  = 0;
+  logic        scan_en    = 0;
+  logic        bist_start = 0;
+  logic        smp_clk    = 0;
+  logic        smp_valid  = 0;
+  logic [15:0] smp_data   = '0;
+  wire         drv_clk;
+  wire         drv_valid;
+  wire  [15:0] drv_data;
+  wire         sts_lock;
+  wire         sts_alarm;
+  wire         bist_done;
+  wire         bist_fail;
+
+  narmada_chip dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .tach       (tach),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .bist_start (bist_start),
+    .smp_clk    (smp_clk),
+    .smp_valid  (smp_valid),
+    .smp_data   (smp_data),
+    .drv_clk    (drv_clk),
+    .drv_valid  (drv_valid),
+    .drv_data   (drv_data),
+    .sts_lock   (sts_lock),
+    .sts_alarm  (sts_alarm),
+    .bist_done  (bist_done),
+    .bist_fail  (bist_fail)
+  );
+
+  // ==========================================================================
+  // Checker
+  // ==========================================================================
+  logic bist_quiet   = 0;
+  int   drive_resets = 0;
+  real  period_ns    = 8.695;
+  logic stalled;
+  int   expected_words;
+  int   received_words;
+  int   frames;
+  int   checker_errors;
+  int   longest_solve;
+
+  drive_checker u_checker (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .drv_clk        (drv_clk),
+    .drv_valid      (drv_valid),
+    .drv_data       (drv_data),
+    .sts_lock       (sts_lock),
+    .sts_alarm      (sts_alarm),
+    .bist_done      (bist_done),
+    .bist_fail      (bist_fail),
+    .bist_quiet     (bist_quiet),
+    .drive_resets   (drive_resets),
+    .period_ns      (period_ns),
+    .stalled        (stalled),
+    .expected_words (expected_words),
+    .received_words (received_words),
+    .frames         (frames),
+    .errors         (checker_errors),
+    .longest_solve  (longest_solve)
+  );
+
+  // ==========================================================================
+  // Run options and clocks
+  // ==========================================================================
+  string test_name;
+  string case_folder;
+  string stimulus_path;
+  real   clock_high;
+
+  task automatic read_options();
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.695;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "smoke";
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "tests/cases";
+    stimulus_path = {case_folder, "/", test_name, "/stim.hex"};
+    clock_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+  endtask
+
+  task automatic run_clock();
+    forever begin
+      #(clock_high * 1ns);
+      clk = 1;
+      #((period_ns - clock_high) * 1ns);
+      clk = 0;
+    end
+  endtask
+
+  initial begin
+    #(smp_offset * 1ns);
+    forever begin
+      smp_clk = 1;
+      #(smp_period / 2.0 * 1ns);
+      smp_clk = 0;
+      #(smp_period / 2.0 * 1ns);
+    end
+  end
+
+  // ==========================================================================
+  // Verdict
+  // ==========================================================================
+  int  player_errors = 0;
+  bit  concluded     = 0;
+
+  task automatic fail(input string message);
+    player_errors++;
+    $display("ERROR at %0d ns: %s", $rtoi($realtime), message);
+  endtask
+
+  task automatic conclude();
+    int total;
+
+    if (concluded)
+      return;
+    concluded = 1;
+
+    if (received_words < expected_words)
+      fail($sformatf("received %0d of %0d expected drive words", received_words, expected_words));
+
+    if (test_name == "workload")
+      $display("FIGURE solve_cycles %0d", longest_solve);
+
+    total = player_errors + checker_errors;
+    $display("run %s: %0d drive words of %0d expected, %0d frames, %0d ns simulated, %0d errors",
+             test_name, received_words, expected_words, frames, $rtoi($realtime), total);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("run %s failed with %0d errors", test_name, total);
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Stimulus
+  // ==========================================================================
+  logic [31:0] stimulus [0:stimulus_depth-1];
+  int          stimulus_words = 0;
+  real         time_limit     = 0.0;
+
+  // configuration decode for soft drive resets
+  logic        port_previous_valid = 0;
+  logic        burst_dropped       = 0;
+  logic [3:0]  burst_type          = '0;
+  int          burst_index         = 0;
+  logic [8:0]  burst_base          = '0;
+
+  // BIST tracking
+  logic        bist_done_rose = 0;
+  logic        bist_pending   = 0;
+
+  function automatic real stimulus_time();
+    real total;
+    logic [31:0] word;
+
+    total = 0.0;
+    for (int index = 0; index < stimulus_words; index++) begin
+      word = stimulus[index];
+      case (word[31:28])
+        4'h1: total += smp_period;
+        4'h2: total += smp_period * real'(word[23:0]);
+        4'h4: total += real'(word[15:0]) + smp_period;
+        4'h5: total += real'(word[15:0]);
+        4'h6: total += 20000.0 * real'(word[15:0]) + 20000.0;
+        4'h8: total += 200000.0;
+        default: total += 0.0;
+      endcase
+    end
+    return total;
+  endfunction
+
+  task automatic load_stimulus();
+    int file;
+
+    for (int index = 0; index < stimulus_depth; index++)
+      stimulus[index] = 32'hF000_0000;
+
+    file = $fopen(stimulus_path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", stimulus_path));
+      conclude();
+    end
+    $fclose(file);
+    $readmemh(stimulus_path, stimulus);
+
+    stimulus_words = 0;
+    while (stimulus_words < stimulus_depth && stimulus[stimulus_words][31:28] != 4'hF)
+      stimulus_words++;
+    if (stimulus_words == stimulus_depth)
+      fail("stim.hex has no end word");
+
+    time_limit = 2.0 * stimulus_time() + 1000000.0;
+  endtask
+
+  // Register packets are followed here only to learn when CTRL.rst_drv is
+  // written, which lets the checker accept the restarted frame sequence.
+  task automatic follow_port(input logic valid, input logic [15:0] data);
+    int address;
+
+    if (!valid) begin
+      burst_dropped = 0;
+    end else if (!port_previous_valid) begin
+      burst_type = data[15:12];
+      burst_base = data[8:0];
+      burst_index = 0;
+    end else if (!burst_dropped && burst_type == 4'h4) begin
+      address = int'(burst_base) + burst_index;
+      if (address == 0 && data[5])
+        drive_resets++;
+      burst_index++;
+    end
+    port_previous_valid = valid;
+  endtask
+
+  task automatic port_cycle(input logic valid, input logic [15:0] data);
+    @(posedge smp_clk);
+    #(drive_delay * 1ns);
+    smp_valid = valid;
+    smp_data = data;
+    follow_port(valid, data);
+  endtask
+
+  task automatic pulse_bist(input int length);
+    bist_done_rose = 0;
+    bist_pending = 1;
+    fork
+      begin
+        #(real'(bist_settle) * period_ns * 1ns);
+        if (bist_pending)
+          bist_quiet = 1;
+      end
+    join_none
+
+    bist_start = 1;
+    #(real'(length) * 1ns);
+    bist_start = 0;
+  endtask
+
+  always @(posedge bist_done) begin
+    bist_done_rose = 1;
+    bist_pending = 0;
+    bist_quiet = 0;
+  end
+
+  always @(negedge rst_n) begin
+    bist_pending = 0;
+    bist_quiet = 0;
+  end
+
+  task automatic play();
+    logic [31:0] word;
+    int          target;
+
+    if (stimulus[0][31:28] != 4'h4) begin
+      #(power_on_reset * 1ns);
+      rst_n = 1;
+    end
+
+    for (int index = 0; index < stimulus_words; index++) begin
+      word = stimulus[index];
+      case (word[31:28])
+        4'h1: port_cycle(word[16], word[15:0]);
+
+        4'h2:
+          for (int cycle = 0; cycle < int'(word[23:0]); cycle++)
+            port_cycle(1'b0, 16'h0000);
+
+        4'h3: tach = word[0];
+
+        // smp_valid and smp_data keep their levels through the reset
+        4'h4: begin
+          rst_n = 0;
+          if (port_previous_valid)
+            burst_dropped = 1;
+          #(real'(word[15:0]) * 1ns);
+          rst_n = 1;
+        end
+
+        4'h5: pulse_bist(int'(word[15:0]));
+
+        4'h6: begin
+          target = frames + int'(word[15:0]);
+          while (frames < target)
+            port_cycle(1'b0, 16'h0000);
+        end
+
+        4'h7: begin
+          if (word[7:0] == 8'd1)
+            $display("FIGURE workload_start_ns %0d", $rtoi($realtime));
+          else if (word[7:0] == 8'd2)
+            $display("FIGURE workload_end_ns %0d", $rtoi($realtime));
+          else
+            fail($sformatf("marker %0d is not known", word[7:0]));
+        end
+
+        4'h8:
+          while (!bist_done_rose)
+            port_cycle(1'b0, 16'h0000);
+
+        default: fail($sformatf("stimulus word %0d (0x%08h) is not an event", index, word));
+      endcase
+    end
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  task automatic watch();
+    forever begin
+      repeat (1000) @(posedge clk);
+      if (stalled) begin
+        fail("no drive word for 200,000 core cycles");
+        conclude();
+      end
+      if ($realtime > time_limit) begin
+        fail($sformatf("run exceeds its limit of %0d ns", $rtoi(time_limit)));
+        conclude();
+      end
+    end
+  endtask
+
+  initial begin
+    int last_count;
+    int quiet;
+
+    // rst_n falls at time zero, so the asynchronous resets act at once
+    rst_n = 0;
+    read_options();
+    fork
+      run_clock();
+    join_none
+
+    load_stimulus();
+    fork
+      watch();
+    join_none
+    play();
+
+    // drain the drive port
+    quiet = 0;
+    last_count = received_words;
+    while (received_words < expected_words && quiet < drain_cycles) begin
+      repeat (100) @(posedge clk);
+      if (received_words == last_count)
+        quiet += 100;
+      else
+        quiet = 0;
+      last_count = received_words;
+    end
+
+    // late words past the expected end count as errors
+    repeat (quiet_cycles) @(posedge clk);
+    conclude();
+  end
+
+endmodule
