@@ -1,0 +1,230 @@
+# ============================================================================
+# floorplan.tcl : die, pad ring and macro placement of narmada_chip
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------- pin list
+# Pads in the order of the pin list: west to east on the south and north edges,
+# south to north on the east and west edges. Supplies are named by type.
+set pin_list {
+    south {IOVDD IOVSS smp_data[15] smp_data[14] smp_data[13] smp_data[12] smp_data[11]
+           smp_data[10] smp_data[9] smp_data[8] smp_clk smp_valid smp_data[7] smp_data[6]
+           smp_data[5] smp_data[4] smp_data[3] smp_data[2] smp_data[1] smp_data[0]
+           IOVDD IOVSS drv_data[0] drv_data[1] drv_data[2] drv_data[3] drv_data[4]
+           drv_data[5] drv_data[6] drv_data[7] drv_clk drv_valid drv_data[8] drv_data[9]
+           drv_data[10] drv_data[11] drv_data[12] drv_data[13] drv_data[14] drv_data[15]
+           IOVSS IOVDD}
+    north {VDD VSS IOVDD clk IOVSS VSS VDD}
+    east  {VDD VSS VDD VSS bist_fail bist_done sts_alarm sts_lock}
+    west  {VSS VDD VSS VDD bist_start scan_en test_mode tach rst_n}
+}
+
+# ---------------------------------------------------------------- die width
+# The south edge holds its pads abutted, which sets the die width. The core
+# keeps 400 um of the die on each side for the ring and its spacing.
+set pad_pitch 80.0
+set pad_depth $::env(IO_LENGTH)
+set corner_size 180.0
+set ring_offset [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)}]
+set south_count [llength [dict get $pin_list south]]
+set die_width [expr {$south_count * $pad_pitch + 2 * $corner_size + 2 * $ring_offset}]
+set core_width 3200.0
+set core_margin [expr {($die_width - $core_width) / 2}]
+
+# ---------------------------------------------------------------- core height
+# The stock step has already made a square core from CORE_UTILIZATION. The pad
+# ring fixes the width, so the floorplan is made again here from the height.
+# Cells count with their scan twins, which replace them before placement.
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master isCore]} {
+        if {[dict exists $scan_twins [$master getName]]} {
+            set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+            set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        }
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Every kit flop has a reset pin, and each register without a reset gets a tie
+# cell of its own at the floorplan. With the buffers of placement repair that
+# adds about 10 % to the cells, so the core is sized for the placed cells.
+set repair_growth 1.10
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set core_height [expr {($repair_growth * $cell_area + $macro_area) / $utilization / $core_width}]
+
+# The flank stack (two 512x64 macros on end and one 256x48 across the top, with
+# channels of at least 20 um) sets a floor under the height.
+set long_side 784.48
+set short_side 191.34
+set small_height 118.78
+set channel 20.0
+set stack_height [expr {2 * $long_side + $small_height + 2 * $channel}]
+if {$core_height < $stack_height} {
+    puts "Core height [format %.1f $core_height] um is raised to the macro stack, [format %.1f $stack_height] um"
+    set core_height $stack_height
+}
+set row_height 3.78
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "Cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $::env(PLACE_SITE) \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $::env(MAKE_TRACKS)
+
+# ---------------------------------------------------------------- pad ring
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+
+make_fake_io_site -name IOLibSite -width 1 -height $pad_depth
+make_fake_io_site -name IOLibCSite -width $corner_size -height $pad_depth
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite \
+    -offset $ring_offset
+
+# Each entry of the pin list is found as its pad instance: u_pad_<port>_<bit>
+# for signals and u_pad_<type>_<edge><index> for supplies.
+proc pad_names {edge entries} {
+    set names {}
+    set supply_count [dict create]
+    foreach entry $entries {
+        if {$entry in {VDD VSS IOVDD IOVSS}} {
+            set type [string tolower $entry]
+            set index 0
+            if {[dict exists $supply_count $type]} {
+                set index [dict get $supply_count $type]
+            }
+            dict set supply_count $type [expr {$index + 1}]
+            set pattern u_pad_${type}_[string index $edge 0]$index
+        } else {
+            set pattern u_pad_[string map {[ _ ] {}} $entry]
+        }
+        set found [get_cells $pattern]
+        if {[llength $found] != 1} {
+            error "pin list entry $entry on the $edge edge: no single pad instance $pattern"
+        }
+        lappend names [get_full_name $found]
+    }
+    return $names
+}
+
+foreach edge {south north east west} {
+    place_pads -row IO_[string toupper $edge] [pad_names $edge [dict get $pin_list $edge]]
+}
+place_corners sg13g2_Corner
+
+# The south pads abut. Fillers close the gaps of the other edges.
+foreach row {IO_NORTH IO_EAST IO_WEST IO_SOUTH} {
+    place_io_fill -row $row {*}$::env(IO_FILLER_CELLS)
+}
+connect_by_abutment
+place_bondpad -bond $::env(IO_BONDPAD_NAME) u_pad_* -offset [list 5.0 -$::env(IO_BONDPAD_SIZE)]
+remove_io_rows
+
+# ---------------------------------------------------------------- macros
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# Macros are found by their wrapper instance, whatever separator the netlist
+# uses between the levels.
+proc place_memory {wrapper x y orientation} {
+    set found [get_cells -hierarchical u_core?${wrapper}?u_macro]
+    if {[llength $found] != 1} {
+        error "macro of $wrapper: no single instance u_core/$wrapper/u_macro"
+    }
+    place_macro -macro_name [get_full_name $found] -location [list $x $y] -orientation $orientation -exact
+}
+
+# The flanks stand on a south band of logic, as high as the core allows up to
+# 250 um, so that the channels between their columns open at both ends.
+set band [expr {min(250.0, $core_height - $stack_height)}]
+set lower_bottom [expr {$core_bottom + $band}]
+set upper_bottom [expr {$lower_bottom + $long_side + $channel}]
+
+# West flank. The outer column faces east and the inner one west, with a
+# 180 um channel between them.
+set column_channel 180.0
+set inner_left [expr {$core_left + $short_side + $column_channel}]
+place_memory u_ab0 $core_left $lower_bottom R90
+place_memory u_ab1 $core_left $upper_bottom R90
+place_memory u_ab2 $inner_left $lower_bottom R270
+place_memory u_ab3 $inner_left $upper_bottom R270
+
+# East flank, the mirror image.
+set outer_left [expr {$core_right - $short_side}]
+set inner_left [expr {$outer_left - $column_channel - $short_side}]
+place_memory u_tm0 $outer_left $lower_bottom R270
+place_memory u_tm1 $outer_left $upper_bottom R270
+place_memory u_tm2 $inner_left $lower_bottom R90
+place_memory u_tm3 $inner_left $upper_bottom R90
+
+# North row. The error and amplitude memories close the flanks, and the two
+# factor memories sit at the centre. All face south.
+set small_width 596.48
+set row_bottom [expr {$core_top - $small_height}]
+place_memory u_err $core_left $row_bottom R0
+place_memory u_amp [expr {$core_right - $small_width}] $row_bottom R0
+set middle [expr {($core_left + $core_right) / 2}]
+set factor_gap 40.0
+set factor_bottom [expr {$core_top - $short_side}]
+place_memory u_ch0 [expr {$middle - $factor_gap / 2 - $long_side}] $factor_bottom R0
+place_memory u_ch1 [expr {$middle + $factor_gap / 2}] $factor_bottom R0
+
+# ---------------------------------------------------------------- halos and channels
+# Every macro keeps a hard halo free of cells. Channels narrower than
+# twice the halo plus a row of logic get a soft blockage, so that only
+# buffers go there and the wires keep their room.
+set halo 20.0
+set narrow 60.0
+set boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set margin [expr {round($halo * $dbu)}]
+    odb::dbBlockage_create $block \
+        [expr {max([$box xMin] - $margin, [$core xMin])}] [expr {max([$box yMin] - $margin, [$core yMin])}] \
+        [expr {min([$box xMax] + $margin, [$core xMax])}] [expr {min([$box yMax] + $margin, [$core yMax])}]
+}
+
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+foreach first $boxes {
+    foreach second $boxes {
+        lassign $first x1 y1 x2 y2
+        lassign $second u1 v1 u2 v2
+        set gap_x [expr {$u1 - $x2}]
+        set gap_y [expr {$v1 - $y2}]
+        set overlap_x [expr {min($x2, $u2) - max($x1, $u1)}]
+        set overlap_y [expr {min($y2, $v2) - max($y1, $v1)}]
+        if {$gap_x > 0 && $gap_x < $narrow * $dbu && $overlap_y > 0} {
+            set blockage [odb::dbBlockage_create $block $x2 [expr {max($y1, $v1)}] $u1 [expr {min($y2, $v2)}]]
+            $blockage setSoft
+        }
+        if {$gap_y > 0 && $gap_y < $narrow * $dbu && $overlap_x > 0} {
+            set blockage [odb::dbBlockage_create $block [expr {max($x1, $u1)}] $y2 [expr {min($x2, $u2)}] $v1]
+            $blockage setSoft
+        }
+    }
+}

@@ -1,0 +1,48 @@
+# ============================================================================
+# pdn.tcl : core ring, straps and macro grids
+# ============================================================================
+
+# ---------------------------------------------------------------- supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------- core grid
+# Ring and straps on the two top metals, joined to the core supply pads.
+define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+    -core_offsets 4.5 -connect_to_pads
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+
+# The south band holds the port logic and the densest cells, so it gets a
+# second set of TopMetal2 straps, a quarter pitch off the first, which halves
+# the distance between straps of one net there.
+set band_height 250.0
+set band_straps [expr {int($band_height / 75.6)}]
+add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset [expr {13.6 + 75.6 / 4}] \
+    -number_of_straps $band_straps
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# ---------------------------------------------------------------- macro grids
+# The SRAM supply pins run on Metal4 across the pin edge. Where a macro faces
+# south they stand upright and Metal5 stripes cross them. Turned macros have
+# them lying, and TopMetal1 stripes reach them through via stacks.
+define_pdn_grid -name upright_macros -macro -cells {RM_IHPSG13_1P_.*} -orient {R0 MX MY R180} \
+    -halo 2.0 -voltage_domains CORE
+add_pdn_stripe -grid upright_macros -layer Metal5 -width 2.0 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid upright_macros -layers {Metal4 Metal5}
+add_pdn_connect -grid upright_macros -layers {Metal5 TopMetal1}
+
+define_pdn_grid -name turned_macros -macro -cells {RM_IHPSG13_1P_.*} -orient {R90 R270 MXR90 MYR90} \
+    -halo 2.0 -voltage_domains CORE
+add_pdn_stripe -grid turned_macros -layer TopMetal1 -width 2.2 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid turned_macros -layers {Metal4 TopMetal1}
+add_pdn_connect -grid turned_macros -layers {TopMetal1 TopMetal2}

@@ -1,0 +1,294 @@
+# ============================================================================
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# ============================================================================
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set faults {}
+
+proc fault {text} {
+    global faults
+    lappend faults $text
+    puts "FAULT $text"
+}
+
+proc microns {value} {
+    global dbu
+    return [expr {$value / $dbu}]
+}
+
+# ---------------------------------------------------------------- utilization
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ([$master isCore] && [$master getType] ni {CORE_SPACER CORE_ANTENNACELL})} {
+        set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+set utilization [expr {100.0 * $used / $core_area}]
+puts [format "Core %.1f x %.1f um, utilization %.2f %%" [microns [$core dx]] [microns [$core dy]] $utilization]
+if {abs($utilization - 53.0) > 1.0} {
+    fault [format "utilization %.2f %% is outside 53 +/- 1 %%" $utilization]
+}
+
+# ---------------------------------------------------------------- macros
+# Side of the macro edge that holds its signal pins, from the pin shapes.
+set pin_sides {
+    u_ab0 east u_ab1 east u_ab2 west u_ab3 west
+    u_tm0 west u_tm1 west u_tm2 east u_tm3 east
+    u_err south u_amp south u_ch0 south u_ch1 south
+}
+set halo 20.0
+set least_channel 20.0
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    if {![regexp {u_core.(u_[a-z]+[0-9]?).u_macro} $name -> wrapper] || ![dict exists $pin_sides $wrapper]} {
+        fault "macro $name is not in the floorplan"
+        continue
+    }
+    set box [$inst getBBox]
+    lappend macros [list $wrapper [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        fault "macro $wrapper is not fixed ([$inst getPlacementStatus])"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fault "macro $wrapper lies outside the core"
+    }
+
+    set x_sum 0.0
+    set y_sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set x_sum [expr {$x_sum + ([$pin xMin] + [$pin xMax]) / 2.0}]
+        set y_sum [expr {$y_sum + ([$pin yMin] + [$pin yMax]) / 2.0}]
+        incr count
+    }
+    set x [expr {$x_sum / $count}]
+    set y [expr {$y_sum / $count}]
+    set distances [list \
+        west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+        south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+    set side [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+    if {$side ne [dict get $pin_sides $wrapper]} {
+        fault "macro $wrapper ([$inst getOrient]) has its pins on the $side edge, not the [dict get $pin_sides $wrapper]"
+    }
+
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {![$blockage isSoft]
+            && [$area xMin] <= max([$box xMin] - $halo * $dbu, [$core xMin])
+            && [$area yMin] <= max([$box yMin] - $halo * $dbu, [$core yMin])
+            && [$area xMax] >= min([$box xMax] + $halo * $dbu, [$core xMax])
+            && [$area yMax] >= min([$box yMax] + $halo * $dbu, [$core yMax])} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        fault "macro $wrapper has no halo of $halo um"
+    }
+}
+if {[llength $macros] != 12} {
+    fault "[llength $macros] macros placed, not 12"
+}
+
+# Macros must not overlap, and face each other across channels of 20 um or more.
+foreach first $macros {
+    foreach second $macros {
+        lassign $first name x1 y1 x2 y2
+        lassign $second other u1 v1 u2 v2
+        if {$name >= $other} {
+            continue
+        }
+        set gap_x [expr {max($u1 - $x2, $x1 - $u2)}]
+        set gap_y [expr {max($v1 - $y2, $y1 - $v2)}]
+        set gap [expr {max($gap_x, $gap_y)}]
+        if {$gap <= 0} {
+            fault "macros $name and $other overlap"
+        } elseif {$gap < $least_channel * $dbu} {
+            fault [format "macros %s and %s are %.1f um apart" $name $other [microns $gap]]
+        }
+    }
+}
+
+# ---------------------------------------------------------------- pads
+# The pads of each edge, in the pin list's order: west to east on the south
+# and north edges, south to north on the east and west edges.
+set pin_list {
+    south {iovdd iovss smp_data_15 smp_data_14 smp_data_13 smp_data_12 smp_data_11 smp_data_10
+           smp_data_9 smp_data_8 smp_clk smp_valid smp_data_7 smp_data_6 smp_data_5 smp_data_4
+           smp_data_3 smp_data_2 smp_data_1 smp_data_0 iovdd iovss drv_data_0 drv_data_1
+           drv_data_2 drv_data_3 drv_data_4 drv_data_5 drv_data_6 drv_data_7 drv_clk drv_valid
+           drv_data_8 drv_data_9 drv_data_10 drv_data_11 drv_data_12 drv_data_13 drv_data_14
+           drv_data_15 iovss iovdd}
+    north {vdd vss iovdd clk iovss vss vdd}
+    east  {vdd vss vdd vss bist_fail bist_done sts_alarm sts_lock}
+    west  {vss vdd vss vdd bist_start scan_en test_mode tach rst_n}
+}
+set die [$block getDieArea]
+foreach edge {south north east west} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^u_pad_(.*)$} [$inst getName] -> port]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set side [lindex [lsort -real -stride 2 -index 1 [list \
+            west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+            south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]] 0]
+        if {$side eq $edge} {
+            regsub {_[nsew][0-9]+$} $port {} port
+            lappend found [list [expr {$edge in {south north} ? $x : $y}] $port $y]
+        }
+    }
+    set found [lsort -integer -index 0 $found]
+    set order [lmap entry $found {lindex $entry 1}]
+    if {$order ne [lrange [dict get $pin_list $edge] 0 end]} {
+        fault "pads of the $edge edge are in the order {$order}"
+    }
+    if {$edge eq "south"} {
+        set places [lmap entry $found {lindex $entry 0}]
+        foreach left [lrange $places 0 end-1] right [lrange $places 1 end] {
+            if {abs($right - $left - 80 * $dbu) > 1} {
+                fault "south pads are not abutted at 80 um"
+                break
+            }
+        }
+    }
+    if {$edge in {east west}} {
+        set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+        foreach entry $found {
+            if {[lindex $entry 1] in {vdd vss} && [lindex $entry 2] > $middle} {
+                fault "core supply pad [lindex $entry 1] on the $edge edge lies in the northern half"
+            }
+        }
+    }
+}
+
+# ---------------------------------------------------------------- routing layers
+set top_layer [[[$block getTech] findRoutingLayer [$block getMaxRoutingLayer]] getName]
+if {$top_layer ne "Metal5"} {
+    fault "signals may be routed up to $top_layer"
+}
+
+# ---------------------------------------------------------------- scan chains
+# Once stitched, every scan flop is in exactly one chain, from the gate of
+# smp_data[c] to the multiplexer of drv_data[c], and keeps to the group c/2.
+set scan_flops {}
+foreach inst [$block getInsts] {
+    set property [odb::dbIntProperty_find $inst scan_group]
+    if {$property ne "NULL"} {
+        dict set scan_flops [$inst getName] [$property getValue]
+    }
+}
+# The next flop of a chain, behind the buffers, delay cells and inverters that
+# repair puts on a net.
+proc scan_load {net} {
+    global scan_flops
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD" && [dict exists $scan_flops [$inst getName]]} {
+            return $inst
+        }
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] && ![$iterm isOutputSignal]} {
+            set found [scan_load [[$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]]
+            if {$found ne ""} {
+                return $found
+            }
+        }
+    }
+    return ""
+}
+
+# Whether a net leads to the pin, behind buffers, delay cells and inverters.
+proc reaches {net target} {
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $target} {
+            return 1
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] && ![$iterm isOutputSignal]} {
+            if {[reaches [[$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet] $target]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+set stitched [expr {[dict size $scan_flops] > 0}]
+foreach name [dict keys $scan_flops] {
+    if {[[[$block findInst $name] findITerm SCD] getNet] eq "NULL"} {
+        set stitched 0
+        break
+    }
+}
+if {!$stitched} {
+    puts "Scan chains: [dict size $scan_flops] scan flops, not stitched yet"
+} else {
+    set seen [dict create]
+    foreach chain {0 1 2 3 4 5 6 7} {
+        set group [expr {$chain / 2}]
+        set net [[[$block findInst u_scan_in_gate_$chain] findITerm X] getNet]
+        set length 0
+        set last ""
+        while {1} {
+            set next [scan_load $net]
+            if {$next eq ""} {
+                break
+            }
+            set name [$next getName]
+            if {[dict exists $seen $name]} {
+                fault "scan flop $name is in two chains"
+                break
+            }
+            dict set seen $name $chain
+            if {[dict get $scan_flops $name] != $group} {
+                fault "scan flop $name of group [dict get $scan_flops $name] is in chain $chain"
+            }
+            set last $name
+            incr length
+            set net [[$next findITerm Q] getNet]
+        }
+        set lengths($chain) $length
+        set end [[$block findInst u_scan_out_mux_$chain] findITerm A1]
+        if {![reaches $net $end]} {
+            fault "scan chain $chain does not end on the multiplexer of drv_data\[$chain\]"
+        }
+        if {[string match *stage1* $last]} {
+            fault "scan chain $chain ends on a synchronizer's first stage, $last"
+        }
+        puts "Scan chain $chain: $length flops"
+    }
+    if {[dict size $seen] != [dict size $scan_flops]} {
+        fault "[expr {[dict size $scan_flops] - [dict size $seen]}] scan flops are in no chain"
+    }
+    foreach group {0 1 2 3} {
+        set first $lengths([expr {2 * $group}])
+        set second $lengths([expr {2 * $group + 1}])
+        if {abs($first - $second) > 1} {
+            fault "chains of group $group differ by more than one flop ($first, $second)"
+        }
+    }
+}
+
+# ---------------------------------------------------------------- verdict
+if {[llength $faults]} {
+    puts "Floorplan check failed: [llength $faults] faults"
+    exit 1
+}
+puts "Floorplan check passed"
