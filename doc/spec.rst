@@ -412,6 +412,23 @@ worst case                                                         3,826
 The limit is 4,000 cycles. With one lane the gradient alone takes 4,096
 cycles. With three lanes the gradient reads two ``u_tm`` macros a cycle.
 
+The update takes ``d`` back from the working vectors, where back
+substitution leaves it, so back substitution never waits for ``u_amp``.
+Measured at two lanes, the solve takes 3,362 cycles with no stalls. Each
+synthesizer pass holds ``u_amp`` for 128 cycles, so the update's tail grows
+with the frame rate:
+
+===============================  ======  ======  ======  ======  ======  =======
+Frame spacing (core cycles)      156     165     176     200     276     1,000+
+Longest solve (cycles)           4,270   3,974   3,796   3,645   3,517   3,491
+===============================  ======  ======  ======  ======  ======  =======
+
+The 4,000-cycle limit therefore holds when frames are at least 176 cycles
+apart during a solve, which leaves the 190 cycles of configuration stalls.
+At the nominal 8 kHz (14,375 cycles a frame) at most one pass overlaps a
+solve. At the port's full frame rate the solve can reach 4,270 cycles, and
+the swap then waits for it (``solve_late``).
+
 7 Synthesis and drive port
 ==========================
 
@@ -583,9 +600,14 @@ The south edge holds 42 pads of 80 um, abutted, which sets the die width:
 42 x 80 + 2 x 180 (corners) + 2 x (70 + 70) (bond pad and seal ring) =
 4,000 um. The core is 3,200 um wide, leaving 400 um on each side for the pad
 ring and its spacing. The twelve macros cover 1.643 mm2 (ten of 0.1501 and two
-of 0.0708). With the estimated 1.27 mm2 of cells, 53% utilization gives a core
-of 5.5 mm2, about 3,200 x 1,720 um; the height is fixed at RTL freeze from the
-routed cell area.
+of 0.0708). The plan's estimate of 1.27 mm2 of cells gave a core of about
+3,200 x 1,720 um. The first synthesis measured 1.61 mm2 of cells, which grow by
+about 10 % with scan flops, ties and repair, so the trial core is
+3,199.7 x 2,173.5 um and the die 4,000 x 2,977 um (run r06). The height is
+fixed at RTL freeze from the routed cell area.
+
+The cell count at two lanes is 98,576 against the planned 32,000; run r01
+gives the split by unit.
 
 12.2 Timing budgets
 -------------------

@@ -2,7 +2,9 @@
 // narmada_chip.sv : chip top with pad ring and core
 // ============================================================================
 
-module narmada_chip (
+module narmada_chip #(
+    parameter int SOLVER_LANES = 2
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        tach,
@@ -128,7 +130,9 @@ module narmada_chip (
     // ========================================================================
     // Core
     // ========================================================================
-    narmada_core u_core (
+    narmada_core #(
+        .SOLVER_LANES (SOLVER_LANES)
+    ) u_core (
         .clk        (clk_core),
         .rst_n      (rst_n_core),
         .tach       (tach_core),

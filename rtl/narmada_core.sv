@@ -2,7 +2,9 @@
 // narmada_core.sv : core of Narmada-ANC with all units and macros
 // ============================================================================
 
-module narmada_core (
+module narmada_core #(
+    parameter int SOLVER_LANES = 2
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        tach,
@@ -436,7 +438,9 @@ module narmada_core (
     logic [15:0]      solve_cycles;
     logic [15:0]      solve_max;
 
-    solver u_solver (
+    solver #(
+        .SOLVER_LANES (SOLVER_LANES)
+    ) u_solver (
         .clk           (clk_grp[3]),
         .clk_vec       (clk_grp),
         .rst_n         (rst_core_n),

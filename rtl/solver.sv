@@ -70,7 +70,6 @@ module solver
 );
 
     localparam int LANES = SOLVER_LANES;
-    localparam int QUEUE = 4;
 
     // ------------------------------------------------------------------------
     // Sequencer
@@ -87,13 +86,11 @@ module solver
     logic                 start_now;
     logic                 pipe_busy;
     logic                 update_idle;
-    logic                 update_pop;
     logic                 update_write;
     logic                 flush;
 
     solver_seq #(
-        .LANES   (LANES),
-        .CREDITS (QUEUE)
+        .LANES (LANES)
     ) u_seq (
         .clk           (clk),
         .rst_n         (rst_n),
@@ -107,7 +104,6 @@ module solver
         .stall         (cfg_wr),
         .pipe_busy     (pipe_busy),
         .update_idle   (update_idle),
-        .update_pop    (update_pop),
         .update_write  (update_write),
         .start_now     (start_now),
         .solve_start   (solve_start),
@@ -456,28 +452,39 @@ module solver
         end
     end
 
-    solver_amp #(
-        .DEPTH (QUEUE)
-    ) u_amp (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .flush        (flush),
-        .push         (op_s5.valid && op_s5.mode == MODE_BACK && op_s5.reciprocal && op_s5.covered),
-        .push_order   (op_s5.order),
-        .push_element (op_s5.row),
-        .push_value   (d_write),
-        .bank         (bank),
-        .mu           (mu_q),
-        .leak         (leak_q),
-        .amp_req      (amp_req),
-        .amp_we       (amp_we),
-        .amp_addr     (amp_addr),
-        .amp_wdata    (amp_wdata),
-        .amp_gnt      (amp_gnt),
-        .amp_dout     (amp_dout),
-        .pop          (update_pop),
-        .write_done   (update_write),
-        .idle         (update_idle)
+    // d on the write bus of its owner lane (s6)
+    logic [47:0] landing;
+
+    always_comb begin
+        landing = lane_write[0];
+        for (int l = 1; l < LANES; l++) begin
+            if (int'(op_s6.row) % LANES == l) begin
+                landing = lane_write[l];
+            end
+        end
+    end
+
+    solver_amp u_amp (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .flush      (flush),
+        .start      (start_now),
+        .ready      (ready),
+        .covered    (solve_covered),
+        .push       (op_s5.valid && op_s5.mode == MODE_BACK && op_s5.reciprocal && op_s5.covered),
+        .landing    (landing),
+        .vectors    (vectors),
+        .bank       (bank),
+        .mu         (mu_q),
+        .leak       (leak_q),
+        .amp_req    (amp_req),
+        .amp_we     (amp_we),
+        .amp_addr   (amp_addr),
+        .amp_wdata  (amp_wdata),
+        .amp_gnt    (amp_gnt),
+        .amp_dout   (amp_dout),
+        .write_done (update_write),
+        .idle       (update_idle)
     );
 
     // ------------------------------------------------------------------------

@@ -1,119 +1,126 @@
 // ============================================================================
-// solver_amp.sv : amplitude update queue and u_amp requests
+// solver_amp.sv : amplitude update walk and u_amp requests
 // ============================================================================
 
 module solver_amp
     import solver_pkg::*;
 #(
-    parameter int DEPTH = 4,
     parameter int SLOTS = 4
 ) (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        flush,
+    input  logic                    clk,
+    input  logic                    rst_n,
+    input  logic                    flush,
 
     // final elements
-    input  logic        push,
-    input  logic [2:0]  push_order,
-    input  logic [3:0]  push_element,
-    input  logic [47:0] push_value,
+    input  logic                    start,
+    input  logic [7:0]              ready,
+    input  logic [7:0]              covered,
+    input  logic                    push,
+    input  logic [47:0]             landing,
+    input  logic [7:0][15:0][47:0]  vectors,
 
     // update settings
-    input  logic [7:0]  bank,
-    input  logic [15:0] mu,
-    input  logic [4:0]  leak,
+    input  logic [7:0]              bank,
+    input  logic [15:0]             mu,
+    input  logic [4:0]              leak,
 
     // amplitude memory requests
-    output logic        amp_req,
-    output logic        amp_we,
-    output logic [7:0]  amp_addr,
-    output logic [47:0] amp_wdata,
-    input  logic        amp_gnt,
-    input  logic [47:0] amp_dout,
+    output logic                    amp_req,
+    output logic                    amp_we,
+    output logic [7:0]              amp_addr,
+    output logic [47:0]             amp_wdata,
+    input  logic                    amp_gnt,
+    input  logic [47:0]             amp_dout,
 
     // status
-    output logic        pop,
-    output logic        write_done,
-    output logic        idle
+    output logic                    write_done,
+    output logic                    idle
 );
 
-    localparam int POINTER      = $clog2(DEPTH);
     localparam int SLOT_POINTER = $clog2(SLOTS);
 
     // ------------------------------------------------------------------------
-    // Element queue
+    // Final elements
     // ------------------------------------------------------------------------
 
-    logic [2:0]          queue_order   [DEPTH];
-    logic [3:0]          queue_element [DEPTH];
-    logic [47:0]         queue_value   [DEPTH];
-    logic [POINTER-1:0]  queue_write;
-    logic [POINTER-1:0]  queue_read;
-    logic [POINTER:0]    queue_count;
+    // d stays in the working vector until the solve ends, so the update reads
+    // it from there and back substitution never waits for u_amp. An element
+    // read in the cycle its lane write lands is taken from the lane bus.
+    logic        landed;
+    logic [7:0]  waiting;
+    logic [3:0]  head_row;
+    logic [2:0]  head_order;
+    logic [2:0]  next_order;
+    logic [7:0]  above;
+    logic [47:0] head_value;
 
-    always_ff @(posedge clk) begin
-        if (push) begin
-            queue_order[queue_write]   <= push_order;
-            queue_element[queue_write] <= push_element;
-            queue_value[queue_write]   <= push_value;
+    function automatic logic [2:0] lowest(input logic [7:0] mask);
+        lowest = '0;
+        for (int k = 7; k >= 0; k--) begin
+            if (mask[k]) begin
+                lowest = 3'(k);
+            end
         end
-    end
+    endfunction
+
+    // walk order of back substitution: rows down, covered orders up
+    assign above      = covered & ~((8'd2 << head_order) - 8'd1);
+    assign next_order = (above != '0) ? lowest(above) : lowest(covered);
+    assign head_value = (landed && waiting == 8'd1) ? landing : vectors[head_order][head_row];
 
     // ------------------------------------------------------------------------
     // Request selection
     // ------------------------------------------------------------------------
 
-    logic [2:0]          head_order;
-    logic [3:0]          head_element;
-    logic [7:0]          write_address [SLOTS];
-    logic [47:0]         write_value   [SLOTS];
+    logic [7:0]              write_address [SLOTS];
+    logic [47:0]             write_value   [SLOTS];
     logic [SLOT_POINTER-1:0] write_head;
     logic [SLOT_POINTER-1:0] write_tail;
     logic [SLOT_POINTER:0]   write_count;
-    logic                stage1_valid;
-    logic                stage2_valid;
-    logic                stage3_valid;
+    logic                    stage1_valid;
+    logic                    stage2_valid;
+    logic                    stage3_valid;
     logic [SLOT_POINTER+1:0] in_flight;
-    logic                read_allowed;
-    logic                read_grant;
-    logic                write_grant;
-
-    assign head_order   = queue_order[queue_read];
-    assign head_element = queue_element[queue_read];
+    logic                    read_allowed;
+    logic                    read_grant;
+    logic                    write_grant;
 
     // Reads are limited so that every result finds a place in the write queue.
     assign in_flight    = (SLOT_POINTER+2)'(stage1_valid) + (SLOT_POINTER+2)'(stage2_valid)
                         + (SLOT_POINTER+2)'(stage3_valid) + (SLOT_POINTER+2)'(write_count);
-    assign read_allowed = (queue_count != '0) && (in_flight < (SLOT_POINTER+2)'(SLOTS));
+    assign read_allowed = (waiting != '0) && (in_flight < (SLOT_POINTER+2)'(SLOTS));
 
     assign amp_we    = (write_count != '0);
     assign amp_req   = !flush && (amp_we || read_allowed);
     assign amp_addr  = amp_we ? write_address[write_head]
-                              : {bank[head_order], head_order, head_element};
+                              : {bank[head_order], head_order, head_row};
     assign amp_wdata = write_value[write_head];
 
     assign read_grant  = amp_req && amp_gnt && !amp_we;
     assign write_grant = amp_req && amp_gnt && amp_we;
-    assign pop         = read_grant;
     assign write_done  = write_grant;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            queue_write <= '0;
-            queue_read  <= '0;
-            queue_count <= '0;
+            landed     <= 1'b0;
+            waiting    <= '0;
+            head_row   <= '0;
+            head_order <= '0;
         end else if (flush) begin
-            queue_write <= '0;
-            queue_read  <= '0;
-            queue_count <= '0;
+            landed     <= 1'b0;
+            waiting    <= '0;
         end else begin
-            if (push) begin
-                queue_write <= POINTER'(queue_write + 1'b1);
+            landed  <= push;
+            waiting <= waiting + 8'(push) - 8'(read_grant);
+            if (start) begin
+                head_row   <= 4'd15;
+                head_order <= lowest(ready);
+            end else if (read_grant) begin
+                head_order <= next_order;
+                if (above == '0) begin
+                    head_row <= head_row - 4'd1;
+                end
             end
-            if (read_grant) begin
-                queue_read <= POINTER'(queue_read + 1'b1);
-            end
-            queue_count <= queue_count + (POINTER+1)'(push) - (POINTER+1)'(read_grant);
         end
     end
 
@@ -169,8 +176,8 @@ module solver_amp
     always_ff @(posedge clk) begin
         if (read_grant) begin
             stage1_order   <= head_order;
-            stage1_element <= head_element;
-            stage1_value   <= queue_value[queue_read];
+            stage1_element <= head_row;
+            stage1_value   <= head_value;
         end
 
         re_high        <= $signed(stage1_value[23:0]) * $signed({1'b0, mu[15:8]});
@@ -231,7 +238,7 @@ module solver_amp
         end
     end
 
-    assign idle = (queue_count == '0) && !stage1_valid && !stage2_valid && !stage3_valid
+    assign idle = (waiting == '0) && !stage1_valid && !stage2_valid && !stage3_valid
                   && (write_count == '0);
 
 endmodule

@@ -5,8 +5,7 @@
 module solver_seq
     import solver_pkg::*;
 #(
-    parameter int LANES   = 2,
-    parameter int CREDITS = 4
+    parameter int LANES = 2
 ) (
     input  logic                        clk,
     input  logic                        rst_n,
@@ -24,7 +23,6 @@ module solver_seq
     input  logic                        stall,
     input  logic                        pipe_busy,
     input  logic                        update_idle,
-    input  logic                        update_pop,
     input  logic                        update_write,
 
     // solve status
@@ -81,7 +79,6 @@ module solver_seq
     logic [3:0]          wait_count;
     logic [7:0]          covered;
     logic [7:0]          gradient_read;
-    logic [$clog2(CREDITS+1)-1:0] credits;
     logic [15:0]         cycle_count;
     logic [15:0]         write_count;
     logic                any_write;
@@ -231,9 +228,7 @@ module solver_seq
     // Operation decode
     // ------------------------------------------------------------------------
 
-    logic hold;
     logic issue;
-    logic back_reciprocal;
 
     always_comb begin
         logic [3:0] word0;
@@ -393,11 +388,8 @@ module solver_seq
     // Issue and stalls
     // ------------------------------------------------------------------------
 
-    // Configuration writes take the macro port, and each amplitude update
-    // needs a queue entry before its reciprocal word is read.
-    assign back_reciprocal = (phase == BACK) && reciprocal && covered[order];
-    assign hold  = stall || (back_reciprocal && credits == '0);
-    assign issue = (phase == GRADIENT || phase == FORWARD || phase == BACK) && !hold;
+    // configuration writes take the macro port
+    assign issue = (phase == GRADIENT || phase == FORWARD || phase == BACK) && !stall;
 
     // ------------------------------------------------------------------------
     // Solve start
@@ -534,21 +526,6 @@ module solver_seq
                 phase      <= ABORT;
                 wait_count <= '0;
             end
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Update queue credits
-    // ------------------------------------------------------------------------
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            credits <= ($clog2(CREDITS+1))'(CREDITS);
-        end else if (phase == IDLE || phase == ABORT) begin
-            credits <= ($clog2(CREDITS+1))'(CREDITS);
-        end else begin
-            credits <= credits - ($clog2(CREDITS+1))'(issue && back_reciprocal)
-                               + ($clog2(CREDITS+1))'(update_pop);
         end
     end
 
