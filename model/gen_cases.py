@@ -216,7 +216,7 @@ class Stimulus:
 
     def idle_until(self, time):
         if time > self.now():
-            self.idle(time - self.now())
+            self.idle((time - self.now()) / self.chip.port_step)
 
     def tach(self, level):
         self.emit((model.EVENT_TACH << 28) | level)
@@ -229,6 +229,9 @@ class Stimulus:
 
     def wait_bist(self):
         self.emit(model.EVENT_WAIT_BIST << 28)
+
+    def port_clock(self, picoseconds):
+        self.emit((model.EVENT_PORT_CLOCK << 28) | picoseconds)
 
     def marker(self, code):
         self.emit((model.EVENT_MARKER << 28) | code)
@@ -430,12 +433,52 @@ def run_smoke():
     stimulus.frames(8)
     stimulus.control(ADAPT | OUTPUT)
     stimulus.frames(56)
+
+    # gains reach the parser back to back from a fast port clock
+    stimulus.idle_until(stimulus.chip.last_commit + model.QUIET)
+    stimulus.port_clock(5000)
+    stimulus.port_words([REGISTER | 16] + gains(rng, 0x1000, 0x7000))
+    stimulus.idle(1)
+    stimulus.port_clock(40000)
+    stimulus.frames(6)
+
+    # FIFO overflow by register bursts above the last register
+    stimulus.idle_until(stimulus.chip.last_commit + model.QUIET)
+    stimulus.port_clock(6000)
+    for _ in range(150):
+        stimulus.port_words([REGISTER | 64] + [0x6000] * rng.randint(1, 5))
+        stimulus.idle(rng.randint(1, 2))
+    stimulus.idle(40)
+    stimulus.port_clock(40000)
+    stimulus.idle(5)
+    stimulus.frames(4)
+    stimulus.control(ADAPT | OUTPUT | CLEAR)
+    stimulus.frames(4)
+
+    # BIST with every unit idle
+    chip = stimulus.chip
+    quiet = chip.last_commit + model.DRIVE_BUSY
+    if chip.extract_time is not None:
+        quiet = max(quiet, chip.extract_time + model.EXTRACT_BUSY)
+    if chip.solve_time is not None:
+        quiet = max(quiet, chip.solve_time + model.SOLVE_DONE)
+    stimulus.idle_until(quiet)
+    stimulus.bist(100)
+    stimulus.wait_bist()
+    stimulus.settle_after_reset()
+    stimulus.frames(3)
     stimulus.end()
     return stimulus, [
         'Reset, registers, orders 0 and 1 loaded and committed, revolutions of 64 frames with output',
         'and adaptation on. Lock at the fourth mark, the first extraction at the fifth, and amplitudes',
         'that move from the sixth mark on, with bank swaps 32 frames after each mark. CTRL.output is',
         'cleared for eight frames while the amplitudes are nonzero.',
+        '',
+        'The sixteen gains are then written in one REGISTER burst at a port clock of 5 ns, so that the',
+        'parser takes its words on consecutive cycles. At 6 ns a stream of 150 REGISTER bursts of 1 to',
+        '5 words to address 64 overflows the FIFO. Every payload word is 0x6000, which would raise',
+        'bad_header if a burst ever lost its header. The overflow alarm is set and the overflow count',
+        'is masked until CTRL.clear. Last, a BIST run is started while every unit is idle and must end.',
     ]
 
 
@@ -730,6 +773,18 @@ def run_reset_pin():
     for _ in range(6):
         stimulus.until_mark()
     stimulus.frames(40)
+
+    # a frame inside the memory clear, behind a held commit
+    stimulus.idle_until(stimulus.chip.last_commit + model.DRIVE_BUSY)
+    stimulus.reset(200)
+    stimulus.idle(3)
+    stimulus.port_clock(7000)
+    stimulus.commit(0x01, quiet=False)
+    stimulus.frame(spacing=0)
+    stimulus.idle(2)
+    stimulus.port_clock(40000)
+    stimulus.settle_after_reset()
+    stimulus.frames(3)
     stimulus.end()
     return stimulus, [
         'Order 0 adapts to nonzero amplitudes, then rst_n is pulsed for 200 ns: inside a REGISTER',
@@ -739,7 +794,9 @@ def run_reset_pin():
         'is accepted and held until the memory clear ends. The tail of every cut burst is dropped (the',
         'tail of the first would commit order 1). After the last reset the registers are written again',
         'and order 0 is committed without reloading, since u_tm and u_ch keep their contents through',
-        'rst_n, and the chip locks and adapts again from zero amplitudes.',
+        'rst_n, and the chip locks and adapts again from zero amplitudes. A last rst_n is followed by',
+        'a COMMIT and a SAMPLES frame at a port clock of 7 ns, so that the frame reports the memory',
+        'clear still running and the commit still held (no active or ready order).',
     ]
 
 

@@ -26,8 +26,16 @@ SOFT_START_MAX = 10
 SOFT_END_MIN = 8      # soft reset released
 SOFT_END_MAX = 20
 CLEAR = 100           # memory clear after a reset or a BIST run ends
+CLEAR_MIN = 55        # the clear after rst_n lasts at least this long (256 core cycles)
+HANDOVER_MAX = 40     # SAMPLES last word to its status sampled (184 core cycles)
 PIN_SETTLE = 3        # words this close to rst_n are uncertain
 BIST_RUN = 1300       # nominal length of a BIST run, for the time line only
+
+# FIFO occupancy when the port clock is faster than the core reads, in words.
+# The estimate ignores the pointer synchronizers, which the margin covers.
+FIFO_DEPTH = 16
+FIFO_MARGIN = 5
+FLOOD_SETTLE = 20     # overflow alarms have reached cfg_regs
 
 # ---------------------------------------------------------------------------
 # Alarm bits, status word 5
@@ -53,6 +61,7 @@ EVENT_BIST = 0x5
 EVENT_WAIT_FRAMES = 0x6
 EVENT_MARKER = 0x7
 EVENT_WAIT_BIST = 0x8
+EVENT_PORT_CLOCK = 0x9
 EVENT_END = 0xF
 
 
@@ -252,6 +261,8 @@ class Burst:
     def __init__(self, accepted):
         self.accepted = accepted
         self.words = []
+        self.harmless = False
+        self.may_overflow = False
 
 
 class Swap:
@@ -308,6 +319,13 @@ class Chip:
         self.pin_release = None
         self.last_commit = -1e9
         self.watch = None
+        self.port_step = 1.0
+        self.fifo_level = 0.0
+        self.flood_level = 0.0
+        self.flood_possible = False
+        self.flood_sure = False
+        self.flood_first = None
+        self.flood_last = -1e9
         self._reset_port()
         self._reset_core()
         self.seq = 0
@@ -328,6 +346,7 @@ class Chip:
         self.alarms = 0
         self.errors = 0
         self.overflows = 0
+        self.overflows_unknown = False
         self.smp_resets = []
         self.core_resets = []
         self.drv_resets = []
@@ -345,7 +364,9 @@ class Chip:
         self.solve_time = None
         self.extract_time = None
         self.clear_until = -1e9
+        self.clear_sure_until = -1e9
         self.held_until = -1e9
+        self.held_mask = 0
 
     # -----------------------------------------------------------------------
     # Stimulus input
@@ -363,7 +384,8 @@ class Chip:
             cycles = word & 0xFFFFFF
             if cycles:
                 self._cycle(0, 0)
-                self.time += cycles - 1
+                self._drain((cycles - 1) * self.port_step)
+                self.time += (cycles - 1) * self.port_step
         elif event == EVENT_TACH:
             self._tach(word & 1)
         elif event == EVENT_RESET:
@@ -376,6 +398,8 @@ class Chip:
             pass
         elif event == EVENT_WAIT_BIST:
             self._bist_wait()
+        elif event == EVENT_PORT_CLOCK:
+            self._port_clock(word & 0xFFFF)
         elif event == EVENT_END:
             if self.burst is not None:
                 self._end_burst()
@@ -385,6 +409,7 @@ class Chip:
 
     def _cycle(self, valid, data):
         now = self.time
+        self._drain(self.port_step)
         if valid:
             if self.bist_running:
                 raise TimingHazard('sample port traffic during BIST')
@@ -392,17 +417,74 @@ class Chip:
                 if self.pin_release is not None and now < self.pin_release + PIN_SETTLE:
                     raise TimingHazard('burst starts too close to the end of rst_n')
                 self.burst = Burst(not self.previous_valid)
+                self.burst.harmless = (data >> 12) == 0x4 and (data & 0x1FF) >= 32
             self.burst.words.append((now, data))
+            if self.burst.accepted:
+                self._fifo_write()
         elif self.burst is not None:
+            if self.burst.accepted:
+                self._fifo_write()
             self._end_burst()
         self.previous_valid = bool(valid)
-        self.time = now + 1
+        self.time = now + self.port_step
+
+    # -----------------------------------------------------------------------
+    # Port clock and FIFO occupancy
+    # -----------------------------------------------------------------------
+
+    def _port_clock(self, period_ps):
+        if period_ps == 0:
+            raise TimingHazard('port clock period of zero')
+        if self.burst is not None:
+            raise TimingHazard('port clock changed inside a burst')
+        self.port_step = period_ps / 1000.0 / SMP_NS
+
+    def _drain(self, elapsed):
+        self.fifo_level = max(0.0, self.fifo_level - elapsed * SMP_NS / CORE_NS)
+        self.flood_level = max(0.0, self.flood_level - elapsed * SMP_NS / CORE_NS)
+
+    # Words of a REGISTER burst above the last register change nothing, so
+    # such a burst may meet a full FIFO. Any other burst must find room. The
+    # flood level is not held at the depth: once it passes the depth by the
+    # margin, at least one word has surely been dropped.
+    def _fifo_write(self):
+        burst = self.burst
+        level = self.fifo_level + 1
+        self.flood_level += 1
+        if level + FIFO_MARGIN > FIFO_DEPTH:
+            if not burst.harmless:
+                raise TimingHazard('FIFO may overflow at %.1f' % self.time)
+            burst.may_overflow = True
+            if not self.flood_possible:
+                self.flood_first = self.time
+            self.flood_possible = True
+            self.flood_last = self.time
+            if self.flood_level > FIFO_DEPTH + FIFO_MARGIN:
+                self.flood_sure = True
+        self.fifo_level = min(level, float(FIFO_DEPTH))
+        if not self.flood_possible:
+            self.flood_level = self.fifo_level
+
+    def _flood_end(self):
+        if not self.flood_possible:
+            return
+        if not self.flood_sure:
+            raise TimingHazard('FIFO overflow neither excluded nor certain')
+        self.flood_possible = False
+        self.flood_sure = False
+        self.alarms |= FIFO_OVERFLOW
+        self.overflows_unknown = True
+        self._touch(self.flood_first)
 
     def _end_burst(self):
         burst = self.burst
         self.burst = None
         if not burst.accepted:
             return
+        if burst.may_overflow:
+            return
+        if not burst.harmless:
+            self._flood_end()
         start = burst.words[0][0]
         last = burst.words[-1][0]
         for word_time in self.smp_resets:
@@ -486,6 +568,7 @@ class Chip:
         self._core_access(when)
         if when < self.clear_until:
             self.held_until = max(self.held_until, self.clear_until)
+            self.held_mask |= mask
         self.active |= mask
         self.ready |= mask
         self._touch(when)
@@ -495,9 +578,12 @@ class Chip:
             self.adapt = value & 1
             self.output = (value >> 1) & 1
             if value & 0x04:
+                if when - self.flood_last < FLOOD_SETTLE:
+                    raise TimingHazard('CTRL.clear too close to a FIFO overflow')
                 self.alarms = 0
                 self.errors = 0
                 self.overflows = 0
+                self.overflows_unknown = False
             if value & 0x08:
                 if not last:
                     raise TimingHazard('words follow a sample domain reset in its own burst')
@@ -604,6 +690,10 @@ class Chip:
         self.started = True
         self._reset_port()
         self._reset_core()
+        self.fifo_level = 0.0
+        self.flood_level = 0.0
+        self.flood_possible = False
+        self.flood_sure = False
         self.watch = None
         self.seq = 0
         self.bist_done = 0
@@ -611,6 +701,7 @@ class Chip:
         self.time = now + length
         self.pin_release = self.time
         self.clear_until = self.time + CLEAR
+        self.clear_sure_until = self.time + CLEAR_MIN
 
     def _cut_burst(self, now):
         header = self.burst.words[0][1]
@@ -702,8 +793,15 @@ class Chip:
         self._core_access(when, frame=True)
         if when - self.last_tach_edge < TACH_GUARD:
             raise TimingHazard('SAMPLES last word too close to a tach edge')
+        # A frame may see a held commit only if its status is surely sampled
+        # before the clear after rst_n can end.
+        inside = False
         if when < self.held_until:
-            raise TimingHazard('frame while a commit is held in the memory clear')
+            if when + HANDOVER_MAX > self.clear_sure_until:
+                raise TimingHazard('frame while a commit is held in the memory clear')
+            inside = True
+        else:
+            self.held_mask = 0
         self.last_samples_word = when
         clearing = when < self.clear_until
 
@@ -730,11 +828,11 @@ class Chip:
         else:
             self._swap_check(when)
 
-        words = self._frame_words(self.seq, clearing)
-        if clearing:
+        words = self._frame_words(self.seq, clearing, inside=inside)
+        if clearing and not inside:
             self.counts['masked_frames'] += 1
         self.expect.extend(words)
-        self.watch = (when, self.seq, words, clearing)
+        self.watch = (when, self.seq, words, clearing, inside)
         self.counts['frames'] += 1
         self.seq = (self.seq + 1) & 0xFFF
         self.last_commit = when
@@ -880,43 +978,48 @@ class Chip:
     # Drive frames and status
     # -----------------------------------------------------------------------
 
-    def _samples(self, counts=None):
+    def _samples(self, counts=None, hidden=0):
         if not (self.tracker.locked and self.output):
             return [0] * 16
-        return synthesize(self.amplitude, self.active, self.bank, self.harmonic,
+        return synthesize(self.amplitude, self.active & ~hidden, self.bank, self.harmonic,
                           self.gain, self.tracker.last_point, counts)
 
-    def status(self, clearing=False):
+    def status(self, clearing=False, hidden=0):
         tracker = self.tracker
+        active = self.active & ~hidden
+        ready = self.ready & ~hidden
         word0 = (int(tracker.locked) | (int(self.alarms != 0) << 1) | (self.bist_done << 2)
-                 | (self.bist_fail << 3) | (int(not clearing) << 5) | (self.active << 8))
-        word1 = self.ready | (self.bank << 8)
+                 | (self.bist_fail << 3) | (int(not clearing) << 5) | (active << 8))
+        word1 = ready | (self.bank << 8)
         word2 = tracker.length & 0x3FF
         word6 = min(self.errors, 255) | (min(self.overflows, 255) << 8)
         word7 = tracker.revolutions & 0xFFFF
         return [word0, word1, word2, 0, 0, self.alarms, word6, word7]
 
-    def _frame_words(self, seq, clearing, counts=True):
-        samples = self._samples(self.counts if counts else None)
+    def _frame_words(self, seq, clearing, counts=True, inside=False):
+        hidden = self.held_mask if inside else 0
+        samples = self._samples(self.counts if counts else None, hidden)
         words = [(0xFFFF, 0x1000 | seq)]
         words += [(0xFFFF, sample & 0xFFFF) for sample in samples]
         words.append((0xFFFF, 0x2000 | seq))
         masks = [0xFFFF] * 8
         masks[3] = 0
         masks[4] = 0
-        if clearing:
+        if clearing and not inside:
             masks[0] &= ~0x20
-        for index, value in enumerate(self.status(clearing)):
+        if self.overflows_unknown:
+            masks[6] &= 0x00FF
+        for index, value in enumerate(self.status(clearing, hidden)):
             words.append((masks[index], value & masks[index]))
         return words
 
     def _touch(self, when):
         if self.watch is None:
             return
-        commit, seq, words, clearing = self.watch
+        commit, seq, words, clearing, inside = self.watch
         if when >= commit + QUIET:
             return
-        again = self._frame_words(seq, clearing, counts=False)
+        again = self._frame_words(seq, clearing, counts=False, inside=inside)
         for (mask, value), (_, other) in zip(words, again):
             if (value ^ other) & mask:
                 raise TimingHazard('state changed %.0f cycles after a frame commit' % (when - commit))

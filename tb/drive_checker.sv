@@ -370,6 +370,27 @@ module drive_checker (
   end
 
   // ==========================================================================
+  // Reset assertion
+  // ==========================================================================
+  // rst_n asserts every reset asynchronously, so drv_valid is low 1 ns after
+  // it falls, ahead of any clock edge. The check at 1 ns covers the fall at
+  // time zero, which no event control may see.
+  task automatic check_reset_valid();
+    if (rst_n === 1'b0 && drv_valid !== 1'b0)
+      report($sformatf("drv_valid %b 1 ns after rst_n fell", drv_valid));
+  endtask
+
+  initial begin
+    #1ns;
+    check_reset_valid();
+  end
+
+  always @(negedge rst_n) begin
+    #1ns;
+    check_reset_valid();
+  end
+
+  // ==========================================================================
   // Stall watchdog
   // ==========================================================================
   always @(posedge clk) begin

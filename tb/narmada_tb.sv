@@ -10,9 +10,9 @@ module narmada_tb;
   // Constants
   // ==========================================================================
   localparam int  stimulus_depth  = 262144;
-  localparam real smp_period      = 40.0;
+  localparam real smp_nominal     = 40.0;
   localparam real smp_offset      = 3.1;
-  localparam real drive_delay     = 10.0;
+  localparam real drive_fraction  = 0.25;
   localparam real power_on_reset  = 200.0;
   localparam int  bist_settle     = 400;
   localparam int  drain_cycles    = 20000;
@@ -98,6 +98,7 @@ module narmada_tb;
   string case_folder;
   string stimulus_path;
   real   clock_high;
+  real   smp_period = smp_nominal;
 
   task automatic read_options();
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -119,6 +120,8 @@ module narmada_tb;
     end
   endtask
 
+  // A stimulus can run the sample port faster for a while, so the half
+  // period is read again at every edge.
   initial begin
     #(smp_offset * 1ns);
     forever begin
@@ -185,18 +188,21 @@ module narmada_tb;
 
   function automatic real stimulus_time();
     real total;
+    real period;
     logic [31:0] word;
 
     total = 0.0;
+    period = smp_nominal;
     for (int index = 0; index < stimulus_words; index++) begin
       word = stimulus[index];
       case (word[31:28])
-        4'h1: total += smp_period;
-        4'h2: total += smp_period * real'(word[23:0]);
-        4'h4: total += real'(word[15:0]) + smp_period;
+        4'h1: total += period;
+        4'h2: total += period * real'(word[23:0]);
+        4'h4: total += real'(word[15:0]) + period;
         4'h5: total += real'(word[15:0]);
         4'h6: total += 20000.0 * real'(word[15:0]) + 20000.0;
         4'h8: total += 200000.0;
+        4'h9: period = real'(word[15:0]) / 1000.0;
         default: total += 0.0;
       endcase
     end
@@ -248,7 +254,7 @@ module narmada_tb;
 
   task automatic port_cycle(input logic valid, input logic [15:0] data);
     @(posedge smp_clk);
-    #(drive_delay * 1ns);
+    #(smp_period * drive_fraction * 1ns);
     smp_valid = valid;
     smp_data = data;
     follow_port(valid, data);
@@ -330,6 +336,13 @@ module narmada_tb;
         4'h8:
           while (!bist_done_rose)
             port_cycle(1'b0, 16'h0000);
+
+        4'h9: begin
+          if (word[15:0] == 16'd0)
+            fail($sformatf("stimulus word %0d sets a port clock period of zero", index));
+          else
+            smp_period = real'(word[15:0]) / 1000.0;
+        end
 
         default: fail($sformatf("stimulus word %0d (0x%08h) is not an event", index, word));
       endcase
