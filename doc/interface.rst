@@ -1,6 +1,6 @@
-===================
+=====================
 Narmada-ANC interface
-===================
+=====================
 
 This document gives what is seen at the pins of Narmada-ANC: the pads and
 their order, the packet formats of both ports, the configuration registers,
@@ -106,18 +106,18 @@ section 3.3.
 Registers are 16 bits wide and are written by REGISTER packets. They are not
 read back; their effect is seen in the status packet and the outputs.
 
-=======  ============  ========  ===========================================================
-Addr     Name          Reset     Bits
-=======  ============  ========  ===========================================================
-0        ``CTRL``      0x0000    0 ``adapt``, 1 ``output``, 2 ``clear`` (self-clearing),
-                                 3 ``rst_smp``, 4 ``rst_core``, 5 ``rst_drv`` (self-clearing)
-1 to 8   ``HARM[k]``   k + 1     6:0 harmonic number of order k - 1
-9        ``MU``        0x0000    15:0 step size, unsigned, 16 fraction bits
-10       ``LEAK``      0x0000    4:0 leakage shift, 0 disables leakage
-11       ``AVG``       0x0000    2:0 averaging shift
-12       ``SWAP``      0x0001    7:0 frames from mark to bank swap, 0 counts as 1
-16 to 31 ``GAIN[s]``   0x4000    15:0 gain of speaker s - 16, unsigned, 14 fraction bits
-=======  ============  ========  ===========================================================
+========  ============  ========  ===========================================================
+Addr      Name          Reset     Bits
+========  ============  ========  ===========================================================
+0         ``CTRL``      0x0000    0 ``adapt``, 1 ``output``, 2 ``clear`` (self-clearing),
+                                  3 ``rst_smp``, 4 ``rst_core``, 5 ``rst_drv`` (self-clearing)
+1 to 8    ``HARM[k]``   k + 1     6:0 harmonic number of order k - 1
+9         ``MU``        0x0000    15:0 step size, unsigned, 16 fraction bits
+10        ``LEAK``      0x0000    4:0 leakage shift, 0 disables leakage
+11        ``AVG``       0x0000    2:0 averaging shift
+12        ``SWAP``      0x0001    7:0 frames from mark to bank swap, 0 counts as 1
+16 to 31  ``GAIN[s]``   0x4000    15:0 gain of speaker s - 16, unsigned, 14 fraction bits
+========  ============  ========  ===========================================================
 
 Writing ``CTRL`` with a soft reset bit set also writes ``adapt`` and
 ``output`` from the same word.

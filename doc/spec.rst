@@ -138,21 +138,21 @@ their burst, and the overflow alarm is set.
 3.2 Packet types
 ----------------
 
-==========  ========  ================================  ================================
-Type        Name      Payload                           Action
-==========  ========  ================================  ================================
-``0x1``     SAMPLES   exactly 32 words, channel 0 first  one sample frame, committed at
-                                                        the end of its burst
-``0x2``     MATRIX    4n words                          n writes to ``u_tm``, order
-                                                        ``order``, from word ``base``
-``0x3``     FACTOR    4n words                          n writes to ``u_ch``, order
-                                                        ``order``, from word ``base``
-``0x4``     REGISTER  any number of words               registers ``base``, ``base+1``
-                                                        and so on
-``0x5``     COMMIT    exactly 1 word, bits 7:0 a mask   marks the orders in the mask
-                                                        loaded
-others      --        --                                burst dropped, ``bad_header``
-==========  ========  ================================  ================================
+==========  ========  ==================================  ================================
+Type        Name      Payload                             Action
+==========  ========  ==================================  ================================
+``0x1``     SAMPLES   exactly 32 words, channel 0 first   one sample frame, committed at
+                                                          the end of its burst
+``0x2``     MATRIX    4n words                            n writes to ``u_tm``, order
+                                                          ``order``, from word ``base``
+``0x3``     FACTOR    4n words                            n writes to ``u_ch``, order
+                                                          ``order``, from word ``base``
+``0x4``     REGISTER  any number of words                 registers ``base``, ``base+1``
+                                                          and so on
+``0x5``     COMMIT    exactly 1 word, bits 7:0 a mask     marks the orders in the mask
+                                                          loaded
+others      --        --                                  burst dropped, ``bad_header``
+==========  ========  ==================================  ================================
 
 A SAMPLES or COMMIT packet of another length is dropped whole and counted as a
 length error. MATRIX and FACTOR payloads are gathered four words at a time

@@ -20,6 +20,10 @@ set resolution [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]
 save_image -resolution $resolution $folder/power_grid.png
 save_image -resolution $resolution -display_option {{Layers/*} false} $folder/layout.png
 
+# ---------------------------------------------------------------- density
+save_image -resolution $resolution -display_option {{Heat Maps/Placement Density} true} \
+    $folder/density.png
+
 # ---------------------------------------------------------------- congestion
 # The DEF holds no global routes, so they are made again here with the flow's
 # layers and capacities, and drawn as a heat map.

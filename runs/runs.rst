@@ -1,0 +1,98 @@
+.. ============================================================================
+.. runs.rst : table of the implementation runs
+.. ============================================================================
+
+===================
+Narmada-ANC run log
+===================
+
+Each run that decided something has a record beside this table. Slacks are
+at the slow corner in functional mode (setup) and at the fast corner (hold),
+in ns. Area is standard-cell area in mm2, without macros and pads. A dash
+means the figure was not produced at that stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 12 8 8 8 8 8 10
+
+   * - Run
+     - What changed
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - r01
+     - first full-chip synthesis, lanes 1, 2, 3
+     - synthesis
+     - -1.21 / -1.24 / -1.31 (estimate)
+     - --
+     - --
+     - --
+     - --
+     - 1.49 / 1.61 / 1.85
+   * - r02
+     - first placement on the planned floorplan
+     - global route
+     - +0.18
+     - 0
+     - --
+     - 19
+     - --
+     - --
+   * - r03
+     - flank columns on a 250 um south band
+     - global route
+     - +0.46
+     - 0
+     - --
+     - 1
+     - --
+     - --
+   * - r04
+     - macro halo 10 to 20 um
+     - global route
+     - +0.34
+     - 0
+     - --
+     - 1
+     - --
+     - --
+   * - r05
+     - Metal2 global-route adjustment 0.65 to 0.60
+     - global route
+     - +0.39
+     - 0
+     - --
+     - 0
+     - --
+     - --
+   * - r06
+     - RTL before the solver read-back update; scan swapped and stitched
+     - global route
+     - +0.27 (placement -0.19)
+     - 0 (placement -0.19)
+     - +0.10
+     - 0
+     - --
+     - 1.97
+   * - r07
+     - tests for surviving mutants
+     - bench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - r08
+     - committed RTL (solver read-back update)
+     - global route
+     - +0.37 (placement +0.20)
+     - 0
+     - +0.10
+     - 14
+     - --
+     - 1.61 (synthesis)
