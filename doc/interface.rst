@@ -40,7 +40,8 @@ Pin                Dir   Width  Clock             Function
 
 Inputs are sampled by ``smp_clk`` with 2 ns minimum and 18 ns maximum input
 delay. Outputs change after the rising edge of ``drv_clk`` and are valid
-14 ns before the next one.
+14 ns before the next one. ``drv_clk`` is high for 4.35 ns of each
+34.78 ns period, so receivers use its rising edge only.
 
 1.2 Pin list
 ------------

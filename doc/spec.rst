@@ -494,7 +494,10 @@ Clock              Source                                  func, bist    shift, 
 =================  ======================================  ============  ============
 
 The drive clock is synchronous to the core clock, so transfers from the core
-to the drive domain are timed, not synchronized. The sample domain is
+to the drive domain are timed, not synchronized. ``drv_clk_div`` is the core
+clock gated to one pulse in four, so the drive registers share the core
+clock's edges, and ``drv_clk`` at the pad is high for half a core period
+(4.35 ns) in each 34.78 ns. The sample domain is
 asynchronous; it reaches the core only through the FIFO's Gray pointers and
 the overflow flag's synchronizer.
 
