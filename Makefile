@@ -61,12 +61,15 @@ $(SYNTH)/narmada_chip.v: $(STAMPS)/synth
 	    $(SYNTHESIS) > $(SYNTH)/synth.log 2>&1 || (tail -20 $(SYNTH)/synth.log; exit 1)
 	grep FLOW-040 $(SYNTH)/synth.log
 
+$(STAMPS)/netlist: $(SYNTH)/narmada_chip.v FORCE
+	$(call write-stamp,$<)
+
 # The stock flow is told that its netlist never changes, so a new netlist or
 # a change of the layout settings removes the stages built from the old ones.
-$(RESULTS)/1_2_yosys.v: $(SYNTH)/narmada_chip.v $(STAMPS)/layout
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/netlist $(STAMPS)/layout
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_*
-	cp $< $@
+	cp $(SYNTH)/narmada_chip.v $@
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 
 synth: $(RESULTS)/1_2_yosys.v
