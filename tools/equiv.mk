@@ -2,9 +2,6 @@
 # equiv.mk : eqcheck of the placed netlist against the RTL
 # ============================================================================
 
-# The proof runs in two jobs that share the synthesized netlist: the RTL
-# against it, and it against the placed netlist with its scan flops.
-
 EQUIV_EXE      = /usr/local/bin/eqcheck
 EQUIV_VERSION  = $(shell $(EQUIV_EXE) --version)
 
@@ -31,6 +28,14 @@ EQUIV_REFERENCE = cp tools/equiv_pads.v $(EQUIV_INPUTS)/pads.v && \
                  || (tail -20 $(EQUIV)/reference.log; exit 1)
 
 # ---------------------------------------------------------------- jobs
+# The RTL is proved against the synthesized netlist, and that netlist against
+# the placed one. A single job from the RTL to the placed netlist found no
+# relation between the registers in 10 to 20 minutes, while the two jobs
+# together take about two.
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
 EQUIV_JOBS     = cp tools/equiv_scan.lec $(EQUIV_INPUTS)/scan.lec && \
                  for job in synthesis layout; do \
                      sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBERTY:%='%')))|" \
@@ -53,7 +58,3 @@ EQUIV_CHECK    = cd -P $(EQUIV) && for job in synthesis layout; do \
                          exit $$status; \
                      fi; \
                  done
-
-comma := ,
-empty :=
-space := $(empty) $(empty)
