@@ -93,6 +93,9 @@ groute: place
 	$(FLOW) grt
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl REPORT_STAGE=5_1_grt RUN_LOG_NAME_STEM=5_report
 
+# ---------------------------------------------------------------- detailed route and finish
+include flow/route.mk
+
 # ---------------------------------------------------------------- pictures
 # The layout tool draws nothing, so OpenROAD draws the globally routed design
 # from a DEF.

@@ -46,3 +46,26 @@ export HOLD_SLACK_MARGIN     = 0.1
 export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
 export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
+
+# ---------------------------------------------------------------- detailed route and finish
+# Fill cells are the plain ones only, because the kit's decap cells break
+# rule M1.b. Metal fill goes into the database, where extraction sees it.
+export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export USE_FILL              = 1
+# The platform sets FILL_CONFIG after this file is read, so the rules are
+# given with override.
+override export FILL_CONFIG  = $(FLOW_DIR)/fill.json
+export PRE_DENSITY_FILL_TCL  = $(FLOW_DIR)/fill.tcl
+export SEAL_GDS              = $(RESULTS_DIR)/sealring.gds
+export ADDITIONAL_GDS        = $(foreach name,$(SRAM_NAMES),$(PLATFORM_HOME)/$(PLATFORM)/gds/$(name).gds)
+
+# The ECO on the routed design restores the hold margin that routing takes.
+# The forwarded drive clock runs from its gate at the die centre to its pad
+# on the south edge, and a buffer at the gate keeps the pad's input slew and
+# the gate's load within their limits.
+export ECO_SETUP_MARGIN      = 0.0
+export ECO_HOLD_MARGIN       = 0.1
+export ECO_BUFFER_PINS       = u_pad_drv_clk/c2p
+export ECO_BUFFER_CELL       = sg13g2_buf_8
+export ECO_LIMIT_MARGIN      = 20
