@@ -96,3 +96,12 @@ means the figure was not produced at that stage.
      - 14
      - --
      - 1.61 (synthesis)
+   * - r09
+     - first detailed route, fill, seal ring, GDS and ECO, scratch build of the r06 netlist
+     - GDS; partial sign-off
+     - func met at every corner; shift -10.84 (sign-off)
+     - --
+     - +0.027 (sign-off)
+     - --
+     - --
+     - --
