@@ -41,7 +41,9 @@ Pin                Dir   Width  Clock             Function
 Inputs are sampled by ``smp_clk`` with 2 ns minimum and 18 ns maximum input
 delay. Outputs change after the rising edge of ``drv_clk`` and are valid
 14 ns before the next one. ``drv_clk`` is high for 4.35 ns of each
-34.78 ns period, so receivers use its rising edge only.
+34.78 ns period, so receivers use its rising edge only. ``drv_clk`` is held
+low while ``rst_n`` is low, and its first rising edge comes within eight
+core cycles after ``rst_n`` rises.
 
 1.2 Pin list
 ------------

@@ -75,15 +75,18 @@ module test_clock (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The test clocking leaves reset on the synchronized port reset, because
+    // the phase counter and the divider change state in their first cycle.
+    // The drive clock is held low until then.
+    always_ff @(posedge clk or negedge rst_port_n) begin
+        if (!rst_port_n) begin
             phase_q       <= 2'd0;
             scan_en_q     <= 1'b0;
             scan_enable_q <= 1'b0;
             scan_target_q <= 1'b0;
             quiet_q       <= 1'b0;
             grp_en_q      <= 4'b1111;
-            drv_div_q     <= 1'b1;
+            drv_div_q     <= 1'b0;
         end else begin
             phase_q   <= phase_next;
             scan_en_q <= scan_en;
@@ -148,8 +151,8 @@ module test_clock (
     logic       core_hold_q;
     logic       drv_hold_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge rst_port_n) begin
+        if (!rst_port_n) begin
             smp_count_q  <= 6'd0;
             core_count_q <= 6'd0;
             drv_count_q  <= 6'd0;
