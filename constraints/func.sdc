@@ -5,6 +5,14 @@
 # Names follow the flat netlist, where synthesis joins levels with a dot.
 set test_clock u_core.u_test_clock
 
+# ---------------------------------------------------------------- mode
+# Functional mode is entered with both test pins low, and the board holds them
+# there. Case analysis does not pass a register, so the registered scan enable,
+# which follows the pins and is low from reset on, is held low as well.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_pins $test_clock.scan_enable_q*/Q]
+
 # ---------------------------------------------------------------- clk
 create_clock -name clk -period 8.695 [get_ports clk]
 
@@ -78,16 +86,12 @@ if {[llength $scan_outputs]} {
 }
 
 # ---------------------------------------------------------------- asynchronous inputs
-set async_inputs [get_ports {tach rst_n test_mode scan_en bist_start}]
+set async_inputs [get_ports {tach rst_n bist_start}]
 
-# The tach, reset, test and BIST pins have no clock at the board. Each path
-# from them is held within one core period, and hold is not checked.
+# The tach, reset and BIST pins have no clock at the board. Each path from
+# them is held within one core period, and hold is not checked.
 set_max_delay 8.695 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
-
-# The scan multiplexer ahead of the drive pads is switched only with the port
-# idle, so the test pin is not timed to the drive pins.
-set_false_path -from [get_ports test_mode] -to [get_ports {drv_data[*]}]
 
 # ---------------------------------------------------------------- sample to core crossing
 # Gray pointers and FIFO words cross between the asynchronous sample clock and
