@@ -8,26 +8,93 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/narmada_chip.v"
-def   = "build/flow/results/ihp-sg13g2/narmada/base/6_final.def"
-gds   = "build/flow/results/ihp-sg13g2/narmada/base/6_final.gds"
+def   = "build/flow/results/ihp-sg13g2/narmada/eco/6_final.def"
+gds   = "build/flow/results/ihp-sg13g2/narmada/eco/6_final.gds"
 
 # ---------------------------------------------------------------- corners
-# pad cells time with the kit's I/O libraries at the matching core corner
+# the three corners of the specification; the I/O cells bring their own views below
 [[corner]]
 name      = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 [[corner]]
 name      = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 [[corner]]
 name      = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # ---------------------------------------------------------------- macros
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# bond pads that the pad ring places over every I/O cell
+[[macro]]
+name = "bondpad_70x70"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib  = { slow = "signoff/views/bondpad_70x70.lib", typical = "signoff/views/bondpad_70x70.lib", fast = "signoff/views/bondpad_70x70.lib" }
+model = ["signoff/views/bondpad_70x70.v"]
+
+# I/O cells of the pad ring, with the kit's views
+[[macro]]
+name = "sg13g2_Corner"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+[[macro]]
+name = "sg13g2_Filler200"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+[[macro]]
+name = "sg13g2_Filler400"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+[[macro]]
+name = "sg13g2_Filler1000"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+[[macro]]
+name = "sg13g2_Filler2000"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+[[macro]]
+name = "sg13g2_Filler4000"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+[[macro]]
+name = "sg13g2_Filler10000"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+[[macro]]
+name = "sg13g2_IOPadIn"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+model = ["signoff/views/sg13g2_io_pads.v"]
+[[macro]]
+name = "sg13g2_IOPadOut16mA"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+model = ["signoff/views/sg13g2_io_pads.v"]
+[[macro]]
+name = "sg13g2_IOPadVdd"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["signoff/views/sg13g2_io_pads.v"]
+[[macro]]
+name = "sg13g2_IOPadVss"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["signoff/views/sg13g2_io_pads.v"]
+[[macro]]
+name = "sg13g2_IOPadIOVdd"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["signoff/views/sg13g2_io_pads.v"]
+[[macro]]
+name = "sg13g2_IOPadIOVss"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["signoff/views/sg13g2_io_pads.v"]
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -42,6 +109,51 @@ sdc  = ["constraints/capture.sdc"]
 [[mode]]
 name = "bist"
 sdc  = ["constraints/bist.sdc"]
+
+# ---------------------------------------------------------------- crossings
+# In test modes each reset synchronizer passes rst_n around its flops, and
+# the tester moves rst_n only with the clocks stopped.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift", "capture"]
+reason = "reset bypass in test modes, moved by the tester with the clocks stopped"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "u_core.u_test_clock.smp_hold_q"]
+reason = "pin reset and the sample domain's stretched reset, each released through a reset synchronizer"
+
+# In shift mode the first stage of each pin synchronizer is also a chain
+# link, and the tester holds both pins.
+[[crossing]]
+scheme = "other"
+from   = ["tach", "bist_start"]
+modes  = ["shift"]
+reason = "pins held by the tester while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["tach", "bist_start"]
+reason = "asynchronous pins, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_async_fifo.wr_gray_q", "u_core.u_async_fifo.rd_gray_q", "u_core.u_async_fifo.overflow_toggle_q"]
+reason = "Gray pointers and the overflow toggle of the sample FIFO"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_async_fifo.storage"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+# In test modes the sample port registers run on clk_grp0, and the tester
+# holds every sample pin that is not a scan input.
+[[crossing]]
+scheme = "other"
+from   = ["smp_data", "smp_valid"]
+modes  = ["shift", "capture"]
+reason = "port pins held by the tester in test modes"
 
 # ---------------------------------------------------------------- ports
 # board load on every pad

@@ -1,0 +1,30 @@
+/* ============================================================================
+ * bondpad_70x70.lib : timing view of the kit's passive bond pad
+ * ============================================================================
+ * The kit ships the bond pad as layout and LEF only. It is metal with one
+ * pin and no device, so the view holds the pin and no arc.
+ */
+library (bondpad_70x70) {
+    delay_model               : table_lookup ;
+    time_unit                 : "1ns" ;
+    voltage_unit              : "1V" ;
+    current_unit              : "1mA" ;
+    capacitive_load_unit (1, pf) ;
+    pulling_resistance_unit   : "1kohm" ;
+    leakage_power_unit        : "1nW" ;
+    nom_process               : 1.0 ;
+    nom_voltage               : 1.2 ;
+    nom_temperature           : 25.0 ;
+
+    cell (bondpad_70x70) {
+        area           : 4900.0 ;
+        dont_touch     : true ;
+        dont_use       : true ;
+        pad_cell       : true ;
+        pin (pad) {
+            direction   : input ;
+            capacitance : 0.0 ;
+            is_pad      : true ;
+        }
+    }
+}
