@@ -197,6 +197,8 @@ class Stimulus:
         self.last_frame_start = -1e9
         self.purpose = []
         self.orders = {}
+        self.jitter = None
+        self.short_high = False
 
     # events
 
@@ -233,6 +235,17 @@ class Stimulus:
     def port_clock(self, picoseconds):
         self.emit((model.EVENT_PORT_CLOCK << 28) | picoseconds)
 
+    def port_high(self, picoseconds):
+        self.emit((model.EVENT_PORT_HIGH << 28) | picoseconds)
+
+    # Short and long high times alternate around the point where the bench
+    # drives the word, a quarter period after the rising edge.
+    def jitter_high(self):
+        self.short_high = not self.short_high
+        if self.short_high:
+            return self.jitter.randrange(6000, 9000)
+        return self.jitter.randrange(11000, 34000)
+
     def marker(self, code):
         self.emit((model.EVENT_MARKER << 28) | code)
 
@@ -242,6 +255,8 @@ class Stimulus:
 
     def port_words(self, words):
         for word in words:
+            if self.jitter is not None:
+                self.port_high(self.jitter_high())
             self.emit((model.EVENT_WORD << 28) | (1 << 16) | (word & 0xFFFF))
 
     def packet(self, words, quiet=True):
@@ -584,9 +599,21 @@ def run_bist_mid_solve():
     stimulus.commit(0x01)
 
     # the revolution cut by BIST must fail the steadiness check
-    stimulus.rotor.plan(73 - stimulus.rotor.phase, [64] * 4)
+    stimulus.rotor.plan(73 - stimulus.rotor.phase, [64] * 7)
     stimulus.until_mark()
     for _ in range(4):
+        stimulus.until_mark()
+    stimulus.frames(44)
+
+    # BIST inside a steady revolution while locked
+    stimulus.idle_until(stimulus.chip.last_commit + model.DRIVE_BUSY)
+    stimulus.bist(100)
+    stimulus.wait_bist()
+    stimulus.settle_after_reset()
+    stimulus.frames(2)
+    stimulus.load(0, OrderData(rng, 5000))
+    stimulus.commit(0x01)
+    for _ in range(3):
         stimulus.until_mark()
     stimulus.frames(44)
     stimulus.end()
@@ -597,6 +624,11 @@ def run_bist_mid_solve():
         'u_err and u_amp read zero. Order 0 is reloaded and committed without a reset. Its first',
         'outputs are zero, the revolution cut by the run is made unsteady (73 frames) so that it is',
         'not extracted, and after the new lock the first solves start from zero errors and amplitudes.',
+        '',
+        'A second run starts 44 frames after a mark, past its swap, in a steady revolution of 64',
+        'frames. The tracker stays locked, and that revolution is complete and valid but is not',
+        'extracted, because the run overwrote its angle buffer after point 0. Order 0 is reloaded and',
+        'committed, the solves of the next two marks see zero errors, and the third adapts again.',
     ]
 
 
@@ -838,7 +870,7 @@ def run_errors():
     harmonics = [1, 2, 3, 4, 5, 6, 7, 8]
     standard_start(stimulus, harmonics, mu=0x7000, leak=2, average=0, swap=40, orders=[0, 1])
     stimulus.acoustics = Acoustics(rng, tones_for(rng, [1, 2], 6000))
-    stimulus.rotor.plan(2, [64] * 5 + [60])
+    stimulus.rotor.plan(2, [64] * 6 + [60])
     stimulus.frames(4)
 
     # headers and lengths
@@ -889,6 +921,13 @@ def run_errors():
     stimulus.frame()
     stimulus.idle_until(stimulus.chip.last_commit + model.SOLVE_DONE + 20)
     stimulus.frames(3)
+
+    # SWAP 0, which counts as 1
+    stimulus.registers(12, [0])
+    stimulus.until_mark()
+    stimulus.frame()
+    stimulus.idle_until(stimulus.chip.last_commit + model.SOLVE_DONE + 20)
+    stimulus.frames(3)
     stimulus.registers(12, [40])
 
     # a revolution of 60 frames: out of range and short
@@ -907,8 +946,8 @@ def run_errors():
         'addresses 13 to 15 and 32. Header fields and register bits that are ignored carry ones, and',
         'later SAMPLES headers carry random low bits. Alarms bad_header and length_error, the error',
         'counter up to its saturation at 255, CTRL.clear, a solve_late alarm with SWAP 1 and the swap',
-        'made at the first frame after the solve, and a revolution of 60 frames raising tach and',
-        'short_rev.',
+        'made at the first frame after the solve, the same with SWAP 0, which counts as 1, and a',
+        'revolution of 60 frames raising tach and short_rev.',
     ]
 
 
@@ -918,7 +957,7 @@ def run_bank_per_order():
     harmonics = [1, 3, 2, 5, 4, 6, 7, 8]
     standard_start(stimulus, harmonics, mu=0x8000, leak=0, average=2, swap=32, orders=[0, 1, 2, 3])
     stimulus.acoustics = Acoustics(rng, tones_for(rng, [1, 3, 2, 5], 6000))
-    stimulus.rotor.plan(2, [64] * 10)
+    stimulus.rotor.plan(2, [64] * 12)
     for _ in range(7):
         stimulus.until_mark()
 
@@ -932,17 +971,28 @@ def run_bank_per_order():
     stimulus.commit(0x04)
     stimulus.until_mark()
     stimulus.frames(44)
+
+    # every order rewritten after the swap, so the next solve covers none
+    for order in range(4):
+        stimulus.memory(MATRIX, order, 0, stimulus.orders[order].matrix_words()[:1])
+    stimulus.until_mark()
+    stimulus.frames(40)
+    stimulus.commit(0x0F)
+    stimulus.until_mark()
+    stimulus.frames(44)
     stimulus.end()
     return stimulus, [
         'Orders 0 to 3 adapt at 64 frames a revolution. During the solve of the seventh mark sixteen',
         'matrix words of order 2 are rewritten without a commit. That order keeps exactly its',
         'amplitudes and bank through the swaps of the seventh, eighth and ninth marks while the others',
         'move on. It is committed after the ninth swap and the solve of the tenth mark adapts it',
-        'again with the new matrix words.',
+        'again with the new matrix words. After the tenth swap word 0 of every order is written again',
+        'with its own value and no commit, so the solve of the eleventh mark covers no order and ends',
+        'at once with every bank kept. A COMMIT of all four lets the twelfth solve adapt them again.',
     ]
 
 
-def run_random(name, seed, jump, factor):
+def run_random(name, seed, jump, factor, jitter=False):
     stimulus = Stimulus(name, seed)
     rng = stimulus.rng
     harmonics = [rng.randint(1, 12) for _ in range(8)]
@@ -953,6 +1003,8 @@ def run_random(name, seed, jump, factor):
     average = rng.choice([0, 1, 2])
     swap = rng.randint(34, 90)
     stimulus.start()
+    if jitter:
+        stimulus.jitter = random.Random(seed + 1000)
     stimulus.configure(ADAPT | OUTPUT, harmonics, mu, leak, average, swap)
     stimulus.registers(16, gains(rng, 0x1000, 0xC000))
     for position, order in enumerate(loaded):
@@ -1068,6 +1120,9 @@ def run_random(name, seed, jump, factor):
     ]
     if jump:
         story.append('One revolution jumps by a quarter, which loses lock until two steady ones follow.')
+    if jitter:
+        story.append('The high time of smp_clk changes at every port word, alternately 6 to 9 ns and 11 to')
+        story.append('34 ns, on both sides of the point where the word changes. Only the rising edge samples.')
     return stimulus, story
 
 
@@ -1082,7 +1137,7 @@ RUNS = [
     ('tach_range', run_tach_range),
     ('errors', run_errors),
     ('bank_per_order', run_bank_per_order),
-    ('random_a', lambda: run_random('random_a', 111, jump=False, factor='tame')),
+    ('random_a', lambda: run_random('random_a', 111, jump=False, factor='tame', jitter=True)),
     ('random_b', lambda: run_random('random_b', 112, jump=True, factor='wild')),
 ]
 

@@ -62,6 +62,7 @@ EVENT_WAIT_FRAMES = 0x6
 EVENT_MARKER = 0x7
 EVENT_WAIT_BIST = 0x8
 EVENT_PORT_CLOCK = 0x9
+EVENT_PORT_HIGH = 0xA
 EVENT_END = 0xF
 
 
@@ -304,7 +305,7 @@ class Chip:
         self.counts = {name: 0 for name in (
             'frames', 'marks', 'solves', 'swaps', 'kept', 'late', 'extractions',
             'short', 'gradient_saturated', 'substitution_saturated', 'amplitude_saturated',
-            'sample_saturated', 'sample_nonzero', 'masked_frames')}
+            'sample_saturated', 'sample_nonzero', 'masked_frames', 'cut')}
         self.matrix = [[None] * MATRIX_WORDS for _ in range(8)]
         self.factor = [[None] * FACTOR_WORDS for _ in range(8)]
         self.burst = None
@@ -320,6 +321,7 @@ class Chip:
         self.last_commit = -1e9
         self.watch = None
         self.port_step = 1.0
+        self.port_high = 0
         self.fifo_level = 0.0
         self.flood_level = 0.0
         self.flood_possible = False
@@ -400,6 +402,8 @@ class Chip:
             self._bist_wait()
         elif event == EVENT_PORT_CLOCK:
             self._port_clock(word & 0xFFFF)
+        elif event == EVENT_PORT_HIGH:
+            self._port_high(word & 0xFFFF)
         elif event == EVENT_END:
             if self.burst is not None:
                 self._end_burst()
@@ -437,7 +441,16 @@ class Chip:
             raise TimingHazard('port clock period of zero')
         if self.burst is not None:
             raise TimingHazard('port clock changed inside a burst')
+        if self.port_high and period_ps <= self.port_high:
+            raise TimingHazard('port clock period not above its high time')
         self.port_step = period_ps / 1000.0 / SMP_NS
+
+    # The chip samples on the rising edge alone, so the high time changes
+    # nothing that the model follows.
+    def _port_high(self, high_ps):
+        if high_ps and high_ps >= self.port_step * SMP_NS * 1000.0:
+            raise TimingHazard('port clock high time not inside its period')
+        self.port_high = high_ps
 
     def _drain(self, elapsed):
         self.fifo_level = max(0.0, self.fifo_level - elapsed * SMP_NS / CORE_NS)
@@ -860,10 +873,12 @@ class Chip:
                 if not valid and (known or not in_range):
                     self._alarm(TACH)
                 tracker.locked = valid and tracker.previous_valid
+                # A BIST run after point 0 overwrote the angle buffer.
                 if valid and complete:
                     if tracker.tainted:
-                        raise TimingHazard('extraction of a revolution cut by BIST')
-                    buffer = tracker.buffer
+                        self.counts['cut'] += 1
+                    else:
+                        buffer = tracker.buffer
                 tracker.previous_valid = valid
                 tracker.previous = length
                 tracker.length = length & 0x3FF

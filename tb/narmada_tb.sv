@@ -99,6 +99,7 @@ module narmada_tb;
   string stimulus_path;
   real   clock_high;
   real   smp_period = smp_nominal;
+  real   smp_high   = 0.0;
 
   task automatic read_options();
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -121,14 +122,18 @@ module narmada_tb;
   endtask
 
   // A stimulus can run the sample port faster for a while, so the half
-  // period is read again at every edge.
+  // period is read again at every edge. A set high time is taken at the
+  // rising edge and the low phase fills the rest of the period.
   initial begin
+    real high_now;
+
     #(smp_offset * 1ns);
     forever begin
+      high_now = smp_high;
       smp_clk = 1;
-      #(smp_period / 2.0 * 1ns);
+      #(((high_now > 0.0) ? high_now : smp_period / 2.0) * 1ns);
       smp_clk = 0;
-      #(smp_period / 2.0 * 1ns);
+      #(((high_now > 0.0) ? smp_period - high_now : smp_period / 2.0) * 1ns);
     end
   end
 
@@ -340,8 +345,17 @@ module narmada_tb;
         4'h9: begin
           if (word[15:0] == 16'd0)
             fail($sformatf("stimulus word %0d sets a port clock period of zero", index));
+          else if (real'(word[15:0]) / 1000.0 <= smp_high)
+            fail($sformatf("stimulus word %0d sets a port clock period not above its high time", index));
           else
             smp_period = real'(word[15:0]) / 1000.0;
+        end
+
+        4'hA: begin
+          if (real'(word[15:0]) / 1000.0 >= smp_period)
+            fail($sformatf("stimulus word %0d sets a port clock high time not inside its period", index));
+          else
+            smp_high = real'(word[15:0]) / 1000.0;
         end
 
         default: fail($sformatf("stimulus word %0d (0x%08h) is not an event", index, word));
