@@ -110,6 +110,51 @@ sdc  = ["constraints/capture.sdc"]
 name = "bist"
 sdc  = ["constraints/bist.sdc"]
 
+# ---------------------------------------------------------------- coverage
+# code that no input reaches in the chip as built
+[[coverage.exclude]]
+module = "angle_track"
+text   = ["if (slot_free) begin"]
+reason = "the resampler queue holds four points and a frame emits at most three, which drain in 24 core cycles, while the next frame needs at least 33 cycles to cross the FIFO, so a point never waits"
+
+[[coverage.exclude]]
+module = "order_extract"
+text   = ["value > 39'sd8388607", "value < -39'sd8388608"]
+reason = "a correlation sum is at most 128 x 32768 x 32767, which is 8,388,352 after the shift by 14 and inside the 24-bit range, so the clamp never acts"
+
+[[coverage.exclude]]
+module = "mbist"
+text   = ["default: begin"]
+reason = "six states in a three-bit code, and no input leads to an unused code"
+
+[[coverage.exclude]]
+module = "mbist"
+text   = ["(|wide_mismatch_q) || (|narrow_mismatch_q)"]
+reason = "set only when a macro reads back other than was written, which the fault-free macro models never do, and no pin can inject a fault"
+
+[[coverage.exclude]]
+module = "order_synth"
+text   = ["(swap_frames == 8'd0) ? 8'd1"]
+reason = "the register block already reads a SWAP of 0 as 1, so swap_frames is never 0 here"
+
+[[coverage.exclude]]
+module = "solver"
+text   = ["tm_read[1] && tm_macro[1]", "op_s2.error_b) ? err_dout"]
+reason = "the second matrix read and the second error read are issued only at SOLVER_LANES = 3, and the chip is built with 2"
+
+[[coverage.exclude]]
+module = "solver_lane"
+text   = ["lane_s2.source ?"]
+reason = "a lane takes its operands from the second order only at SOLVER_LANES = 3, and the chip is built with 2"
+
+# ---------------------------------------------------------------- scan
+# Scan flops, the gates at the scan inputs and the multiplexers ahead of the
+# scan outputs are added in layout and compared in functional mode.
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0, "sg13g2_sdfrbpq_1/SCE" = 0, "sg13g2_sdfrbpq_2/SCE" = 0 }
+stage  = "layout"
+reason = "scan is added in layout, after synthesis"
+
 # ---------------------------------------------------------------- crossings
 # In test modes each reset synchronizer passes rst_n around its flops, and
 # the tester moves rst_n only with the clocks stopped.
