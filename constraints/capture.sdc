@@ -11,6 +11,16 @@ set test_clock u_core.u_test_clock
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The scan flops take their enable from the register scan_enable_q, and case
+# analysis on scan_en stops at that register, so its output is held low too.
+# It changes only at the end of a round, followed by a round without pulses.
+set_case_analysis 0 [get_pins $test_clock.scan_enable_q*/Q]
+
+# The kit's scan flops put no condition on their SCD checks, so the timer keeps
+# the chain links with SCE held low. Shift times the links, and capture cuts
+# them so that it times the functional paths alone.
+set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbp*]
+
 # ---------------------------------------------------------------- clk
 create_clock -name clk -period 10.0 [get_ports clk]
 
@@ -53,18 +63,16 @@ set_load 2.0 [all_outputs]
 
 # ---------------------------------------------------------------- scan inputs and outputs
 # Every port is a pad, and pad budgets count from the clock at its pin, so the
-# delays name the group clock alone.
-# The scan pins keep their shift budgets, so that the port paths are timed alike
-# in both test modes. The chains and their gates at these pads are added in
-# layout, so before stitching the delays time only the functional paths.
+# delays name a group clock alone. The scan pins keep their shift budgets, on
+# group 3 for the first flop of every chain and on group c/2 for the last flop
+# of chain c, so that the port paths are timed alike in both test modes.
 foreach chain {0 1 2 3 4 5 6 7} {
-    set group [expr {$chain / 2}]
     set scan_input [get_ports "smp_data\[$chain\]"]
     set scan_output [get_ports "drv_data\[$chain\]"]
-    set_input_delay -clock clk_grp$group -min 20.0 $scan_input
-    set_input_delay -clock clk_grp$group -max 20.0 $scan_input
-    set_output_delay -clock clk_grp$group -min 0.0 $scan_output
-    set_output_delay -clock clk_grp$group -max 20.0 $scan_output
+    set_input_delay -clock clk_grp3 -min 20.0 $scan_input
+    set_input_delay -clock clk_grp3 -max 20.0 $scan_input
+    set_output_delay -clock clk_grp[expr {$chain / 2}] -min 0.0 $scan_output
+    set_output_delay -clock clk_grp[expr {$chain / 2}] -max 20.0 $scan_output
 }
 
 # ---------------------------------------------------------------- other port pins

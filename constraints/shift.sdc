@@ -10,6 +10,17 @@ set test_clock u_core.u_test_clock
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The scan flops take their enable from the register scan_enable_q, and case
+# analysis on scan_en stops at that register, so its output is held too. It
+# follows scan_en only at the end of a round, and no group pulses in the round
+# after a change, so it is settled at every shift edge.
+set_case_analysis 1 [get_pins $test_clock.scan_enable_q*/Q]
+
+# The kit's scan flops put no condition on their D checks, so the timer keeps
+# them with SCE held high. Every scan flop takes SCD in shift, and its D check
+# is cut. The flops of the test clocking are plain and stay timed.
+set_disable_timing -from CLK -to D [get_lib_cells */sg13g2_sdfrbp*]
+
 # ---------------------------------------------------------------- clk
 create_clock -name clk -period 10.0 [get_ports clk]
 
@@ -53,18 +64,16 @@ set_load 2.0 [all_outputs]
 
 # ---------------------------------------------------------------- scan inputs and outputs
 # Every port is a pad, and pad budgets count from the clock at its pin, so the
-# delays name the group clock alone.
-# Chains 2g and 2g+1 shift on group g. The chains and their gates at these pads
-# are added in layout, so before stitching the delays time only the functional
-# paths of the pins.
+# delays name a group clock alone. Every chain starts in group 3 and ends in
+# its own group c/2, so the tester drives smp_data[c] on the edge of group 3
+# and strobes drv_data[c] on that of group c/2.
 foreach chain {0 1 2 3 4 5 6 7} {
-    set group [expr {$chain / 2}]
     set scan_input [get_ports "smp_data\[$chain\]"]
     set scan_output [get_ports "drv_data\[$chain\]"]
-    set_input_delay -clock clk_grp$group -min 20.0 $scan_input
-    set_input_delay -clock clk_grp$group -max 20.0 $scan_input
-    set_output_delay -clock clk_grp$group -min 0.0 $scan_output
-    set_output_delay -clock clk_grp$group -max 20.0 $scan_output
+    set_input_delay -clock clk_grp3 -min 20.0 $scan_input
+    set_input_delay -clock clk_grp3 -max 20.0 $scan_input
+    set_output_delay -clock clk_grp[expr {$chain / 2}] -min 0.0 $scan_output
+    set_output_delay -clock clk_grp[expr {$chain / 2}] -max 20.0 $scan_output
 }
 
 # ---------------------------------------------------------------- other port pins

@@ -543,12 +543,14 @@ The registers of ``test_clock`` run on ``clk`` and are not scanned.
 
 Eight chains enter on ``smp_data[7:0]`` and leave on ``drv_data[7:0]``.
 Chains ``2g`` and ``2g+1`` belong to group *g*, and their lengths differ by at
-most one flop. A chain runs on into another group only from a later-shifting
-group into an earlier one, which gives that link 10 ns of hold margin. No
-chain ends on a synchronizer's first stage. The tester drives scan input
-``smp_data[c]`` 20 ns after the rising edge of group ``c/2`` and strobes
-``drv_data[c]`` 20 ns after it; the edge of group *g* is ``10 g`` ns after the
-rising edge of ``drv_clk``.
+most one flop. Group 3 holds more flops than two chains, so every chain begins
+with a segment of group 3 flops and ends in its own group. A chain runs on
+into another group only from a later-shifting group into an earlier one,
+which gives that link at least 10 ns of hold margin. No chain ends on a
+synchronizer's first stage. The tester drives scan input ``smp_data[c]`` 20 ns
+after the rising edge of group 3, whose flop heads every chain, and strobes
+``drv_data[c]`` 20 ns after the rising edge of group ``c/2``. The edge of
+group *g* is ``10 g`` ns after the rising edge of ``drv_clk``.
 
 10 Resets
 =========

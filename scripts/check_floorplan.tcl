@@ -186,7 +186,10 @@ if {$top_layer ne "Metal5"} {
 
 # ---------------------------------------------------------------- scan chains
 # Once stitched, every scan flop is in exactly one chain, from the gate of
-# smp_data[c] to the multiplexer of drv_data[c], and keeps to the group c/2.
+# smp_data[c] to the multiplexer of drv_data[c]. The chains are balanced to
+# 2 %, start in group 3, on whose clock the scan inputs are timed, run on
+# into another group only from a later-shifting to an earlier one, and end
+# in the group c/2.
 set scan_flops {}
 foreach inst [$block getInsts] {
     set property [odb::dbIntProperty_find $inst scan_group]
@@ -245,7 +248,9 @@ if {!$stitched} {
         set group [expr {$chain / 2}]
         set net [[[$block findInst u_scan_in_gate_$chain] findITerm X] getNet]
         set length 0
+        set first ""
         set last ""
+        set last_group ""
         while {1} {
             set next [scan_load $net]
             if {$next eq ""} {
@@ -257,10 +262,17 @@ if {!$stitched} {
                 break
             }
             dict set seen $name $chain
-            if {[dict get $scan_flops $name] != $group} {
-                fault "scan flop $name of group [dict get $scan_flops $name] is in chain $chain"
+            set flop_group [dict get $scan_flops $name]
+            if {$first eq ""} {
+                set first $name
+                if {$flop_group != 3} {
+                    fault "scan chain $chain starts in group $flop_group, not 3"
+                }
+            } elseif {$flop_group > $last_group} {
+                fault "scan chain $chain runs from group $last_group on into the later group $flop_group at $name"
             }
             set last $name
+            set last_group $flop_group
             incr length
             set net [[$next findITerm Q] getNet]
         }
@@ -269,20 +281,84 @@ if {!$stitched} {
         if {![reaches $net $end]} {
             fault "scan chain $chain does not end on the multiplexer of drv_data\[$chain\]"
         }
+        if {$last_group ne $group} {
+            fault "scan chain $chain ends in group $last_group, not in its own group $group"
+        }
         if {[string match *stage1* $last]} {
             fault "scan chain $chain ends on a synchronizer's first stage, $last"
         }
-        puts "Scan chain $chain: $length flops"
+        puts "Scan chain $chain: $length flops, ends in group $last_group"
     }
     if {[dict size $seen] != [dict size $scan_flops]} {
         fault "[expr {[dict size $scan_flops] - [dict size $seen]}] scan flops are in no chain"
     }
-    foreach group {0 1 2 3} {
-        set first $lengths([expr {2 * $group}])
-        set second $lengths([expr {2 * $group + 1}])
-        if {abs($first - $second) > 1} {
-            fault "chains of group $group differ by more than one flop ($first, $second)"
+    set shortest $lengths(0)
+    set longest 0
+    foreach chain {0 1 2 3 4 5 6 7} {
+        set shortest [expr {min($shortest, $lengths($chain))}]
+        set longest [expr {max($longest, $lengths($chain))}]
+    }
+    puts "Scan chains: $shortest to $longest flops"
+    if {$longest - $shortest > 0.02 * $shortest} {
+        fault "scan chains of $shortest to $longest flops differ by more than 2 %"
+    }
+
+    # Every SCE pin hangs on the registered scan enable through buffers,
+    # inverter pairs and delay cells alone, with fanout 8 at most. The bound
+    # on levels catches a string of buffers, which repair makes of a net
+    # this wide.
+    foreach inst [$block getInsts] {
+        if {[string match u_core?u_test_clock?scan_enable_q* [$inst getName]]} {
+            set enable_net [[$inst findITerm Q] getNet]
         }
+    }
+    set level 0
+    set nets [list $enable_net 0]
+    set reached 0
+    set inverted 0
+    set buffers 0
+    set widest 0
+    while {[llength $nets]} {
+        incr level
+        set next_nets {}
+        foreach {net parity} $nets {
+            set fanout 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[[$iterm getMTerm] getName] eq "SCE" && [dict exists $scan_flops [$inst getName]]} {
+                    incr reached
+                    incr inverted $parity
+                    incr fanout
+                } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+                    lappend next_nets [[$inst findITerm X] getNet] $parity
+                    incr buffers
+                    incr fanout
+                } elseif {[string match sg13g2_inv_* $master]} {
+                    lappend next_nets [[$inst findITerm Y] getNet] [expr {1 - $parity}]
+                    incr buffers
+                    incr fanout
+                }
+            }
+            if {$net ne $enable_net} {
+                set widest [expr {max($widest, $fanout)}]
+            }
+        }
+        set nets $next_nets
+    }
+    incr level -1
+    puts "Scan enable tree: $buffers cells, $level levels, fanout up to $widest, $reached SCE pins"
+    if {$reached != [dict size $scan_flops]} {
+        fault "[expr {[dict size $scan_flops] - $reached}] SCE pins are not on the scan enable tree"
+    }
+    if {$inverted} {
+        fault "$inverted SCE pins take the scan enable inverted"
+    }
+    if {$level > 12 || $widest > 8} {
+        fault "the scan enable tree has $level levels and a fanout of $widest, against 12 and 8"
     }
 }
 
