@@ -39,8 +39,17 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY         = 0.50
 
 # ---------------------------------------------------------------- clock tree
-export CTS_CLUSTER_SIZE      = 8
-export HOLD_SLACK_MARGIN     = 0.1
+# The hooks build the trunk from the clock pad to the gates at the core
+# centre and hang the macros, the clock multiplexers' test inputs and the
+# forwarded clock's pad on the built trees. Repair runs in the second hook,
+# after all of that. Leaves drive 8 sinks at most, the kit's fanout limit.
+# CTS_BUF_DISTANCE stays unset: at 160 um the tree came out 0.6 ns later and
+# up to 27 cells deep.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_CLUSTER_SIZE       = 8
+export HOLD_SLACK_MARGIN      = 0.1
 
 # ---------------------------------------------------------------- global route
 export MIN_ROUTING_LAYER     = Metal2
