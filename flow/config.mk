@@ -31,6 +31,7 @@ export FOOTPRINT_TCL         = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS           = $(FLOW_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_swap.tcl
 export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL          = $(FLOW_DIR)/pad_joins.tcl
 export DONT_BUFFER_PORTS     = 1
 export SKIP_REPORT_METRICS   = 1
 
@@ -70,11 +71,10 @@ export SEAL_GDS              = $(RESULTS_DIR)/sealring.gds
 export ADDITIONAL_GDS        = $(foreach name,$(SRAM_NAMES),$(PLATFORM_HOME)/$(PLATFORM)/gds/$(name).gds)
 
 # The ECO on the routed design restores the hold margin that routing takes.
-# The forwarded drive clock runs from its gate at the die centre to its pad
-# on the south edge, and a buffer at the gate keeps the pad's input slew and
-# the gate's load within their limits.
+# The clock hooks already drive the forwarded clock's pad through a buffer
+# chain, so no clock load pin needs a buffer of its own here.
 export ECO_SETUP_MARGIN      = 0.0
 export ECO_HOLD_MARGIN       = 0.1
-export ECO_BUFFER_PINS       = u_pad_drv_clk/c2p
+export ECO_BUFFER_PINS       =
 export ECO_BUFFER_CELL       = sg13g2_buf_8
 export ECO_LIMIT_MARGIN      = 20

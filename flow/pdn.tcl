@@ -13,22 +13,22 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---------------------------------------------------------------- core grid
-# Ring and straps on the two top metals, joined to the core supply pads.
+# Ring and straps on the two top metals, which carry no signals. The pads of
+# the east and west edges join the ring here. Those of the north edge face a
+# TopMetal2 side of the ring and are joined after the grid is built.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 20.0 -spacings 3.0 \
     -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+# This offset puts no TopMetal2 strap across the end of a TopMetal1 strap at a
+# turned macro by less than a whole via.
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 75.6 -offset 5.0 -extend_to_core_ring
 
-# The south band holds the port logic and the densest cells, so it gets a
-# second set of TopMetal2 straps, a quarter pitch off the first, which halves
-# the distance between straps of one net there.
-set band_height 250.0
-set band_straps [expr {int($band_height / 75.6)}]
-add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset [expr {13.6 + 75.6 / 4}] \
-    -number_of_straps $band_straps
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The stacks down to the rails keep five cuts a level, as under the former
+# 2.2 um straps, so Metal2 to Metal4 lose no more tracks. Only the landing on
+# Metal5 widens, from 1.5 to 4.0 um.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 5
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # ---------------------------------------------------------------- macro grids
@@ -44,5 +44,8 @@ add_pdn_connect -grid upright_macros -layers {Metal5 TopMetal1}
 define_pdn_grid -name turned_macros -macro -cells {RM_IHPSG13_1P_.*} -orient {R90 R270 MXR90 MYR90} \
     -halo 2.0 -voltage_domains CORE
 add_pdn_stripe -grid turned_macros -layer TopMetal1 -width 2.2 -pitch 20.0 -offset 4.0
-add_pdn_connect -grid turned_macros -layers {Metal4 TopMetal1}
+# One row of cuts for each via stack: the pin strips of a turned macro lie
+# across every Metal5 track, and full stacks left only 7 of 17 tracks free
+# for the buses that cross the columns.
+add_pdn_connect -grid turned_macros -layers {Metal4 TopMetal1} -max_rows 1
 add_pdn_connect -grid turned_macros -layers {TopMetal1 TopMetal2}
