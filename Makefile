@@ -96,6 +96,46 @@ groute: place
 # ---------------------------------------------------------------- detailed route and finish
 include flow/route.mk
 
+# ---------------------------------------------------------------- own checks of the layout
+include scripts/checks.mk
+include tests/netlist.mk
+
+.PHONY: clock-report test-timing
+
+# Insertion, skew and hold buffers of the final layout, and the slack of
+# every link between stagger groups in the test modes of the routed one.
+clock-report:
+	$(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	    CLOCK_DB=$(abspath $(LAYOUTS))/eco/6_final.odb RUN_LOG_NAME_STEM=clock_report
+
+test-timing:
+	for mode in shift capture; do \
+	    for corner in fast slow; do \
+	        $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_test_timing.tcl PROJECT_DIR=$(CURDIR) \
+	            CHECK_DB=$(abspath $(RESULTS))/5_route.odb CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	            RUN_LOG_NAME_STEM=test_timing_$${mode}_$$corner || exit 1; \
+	    done; \
+	done
+
+# ---------------------------------------------------------------- sign-off
+# Every stage is rebuilt from the committed files, then the project's own
+# checks and the sign-off command run. Each runs to its end, and the target
+# fails if any of them failed.
+OWN_CHECKS := ci-floorplan clock-report test-timing utilization pin-list \
+              netsim-scan ir-shift netsim-bist netsim-reset netsim-negative
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory eco gds
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    echo "==== $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "==== sign-off command"; \
+	$(SIGNOFF) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
 # ---------------------------------------------------------------- pictures
 # The layout tool draws nothing, so OpenROAD draws the globally routed design
 # from a DEF.
@@ -157,7 +197,7 @@ ci-model:
 	python3 model/narmada_model.py tests/cases/*
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci-function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 ci-early: global-place
 	mkdir -p $(CI)

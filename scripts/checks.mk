@@ -1,0 +1,49 @@
+# ============================================================================
+# checks.mk : IR drop, utilization and pin list of the layout
+# ============================================================================
+
+.PHONY: ir-shift utilization pin-list
+
+CHECKS        := build/checks
+CHECK_LAYOUT  ?= $(BUILD)/results/ihp-sg13g2/narmada/eco
+CHECK_DB      := $(CHECK_LAYOUT)/6_final.odb
+
+# ---------------------------------------------------------------- IR drop
+# Static drop at the typical corner, with the scan simulation's activity of
+# the final netlist. The word stand-in in place of the file selects the
+# estimated scan activity of the script instead.
+SHIFT_ACTIVITY ?= build/netsim/shift/shift.saif
+SHIFT_SCOPE    ?= scan_tb/dut
+IR_LIMIT_MV    ?= 19.2
+
+# A grid is judged before routing on a placed or globally routed database,
+# with IR_PARASITICS=estimate in place of the extracted file.
+IR_DB          ?= $(CHECK_DB)
+IR_PARASITICS  ?= $(CHECK_LAYOUT)/6_final.spef
+
+TYPICAL_LIBS   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+                  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib
+
+ir-shift: $(filter-out stand-in,$(SHIFT_ACTIVITY)) $(IR_DB) $(filter-out estimate,$(IR_PARASITICS))
+	IR_DB=$(IR_DB) IR_SPEF=$(IR_PARASITICS) IR_SDC=constraints/shift.sdc \
+	    IR_LIBS="$(TYPICAL_LIBS)" IR_ACTIVITY=$(SHIFT_ACTIVITY) IR_SCOPE=$(SHIFT_SCOPE) \
+	    IR_MODE=shift IR_LIMIT_MV=$(IR_LIMIT_MV) IR_OUT=$(CHECKS)/ir_shift \
+	    IR_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    $(LAYOUT) scripts/shift_ir.tcl
+
+# ---------------------------------------------------------------- utilization
+# Cells and macros over the core of the routed design, against the 53 %
+# fixed at RTL freeze.
+UTILIZATION_TARGET ?= 53.0
+
+utilization: $(CHECK_DB)
+	UTILIZATION_DB=$(CHECK_DB) UTILIZATION_TARGET=$(UTILIZATION_TARGET) $(LAYOUT) scripts/utilization.tcl
+
+# ---------------------------------------------------------------- pin list
+# Pads of the routed design against the pin list of the interface document.
+PIN_LIST_DOC ?= doc/interface.rst
+
+pin-list: $(CHECK_DB) $(PIN_LIST_DOC)
+	PIN_LIST_DB=$(CHECK_DB) PIN_LIST_DOC=$(PIN_LIST_DOC) $(LAYOUT) scripts/pin_list.tcl
