@@ -111,32 +111,39 @@ foreach held $::clock_held {
     }
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
     set root [output_net [$block findInst $gate_name] GCLK]
-    set nearest ""
+    set leaves {}
     foreach entry [nets_below $root] {
         lassign $entry net inverted
         set driver [driver_of $net]
         if {$inverted || $driver eq "NULL" || ![drives_flops $net]} {
             continue
         }
-        set distance [way $driver $iterm]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $net
-            set nearest_distance $distance
-        }
+        lappend leaves [list $net [way $driver $iterm]]
     }
-    if {$nearest eq ""} {
+    if {![llength $leaves]} {
         error "clock tree: no leaf net below $gate_name for $inst_name"
     }
+    set leaves [lsort -real -index 1 $leaves]
 
-    set leaf_driver [driver_of $nearest]
+    lassign [lindex $leaves 0] nearest nearest_distance
     if {[load_count $nearest] < $fanout_limit && [microns $nearest_distance] <= $reach} {
         $iterm connect $nearest
         puts [format "Clock tree: %s/%s on leaf %s" $inst_name $pin_name [$nearest getName]]
         continue
     }
-    set parent [[$leaf_driver findITerm A] getNet]
-    if {[load_count $parent] >= $fanout_limit} {
-        error "clock tree: the leaf nets near $inst_name and their parent are full"
+
+    # A full parent sends the copy to the next nearest leaf whose parent has room.
+    set parent ""
+    foreach entry $leaves {
+        set leaf_driver [driver_of [lindex $entry 0]]
+        set candidate [[$leaf_driver findITerm A] getNet]
+        if {[load_count $candidate] < $fanout_limit} {
+            set parent $candidate
+            break
+        }
+    }
+    if {$parent eq ""} {
+        error "clock tree: every leaf net below $gate_name and its parent are full"
     }
     regexp {u_([a-z]+[0-9]?)\.u_macro} $inst_name -> wrapper
     set name clock_leaf_$wrapper
