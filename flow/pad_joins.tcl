@@ -109,13 +109,13 @@ proc add_via_array {net name box} {
     odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
 }
 
-# The widest stretch of [low, high] that keeps clear of the other net's
-# TopMetal1 wires between the heights bottom and top.
-proc free_span {net low high bottom top clearance} {
+# The widest stretch of [low, high] that keeps clear of the TopMetal1 wires
+# of the given nets between the heights bottom and top.
+proc free_span {nets low high bottom top clearance} {
     set block [ord::get_db_block]
     set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
     set blocked {}
-    foreach swire [[$block findNet $net] getSWires] {
+    foreach swire [concat {*}[lmap net $nets {[$block findNet $net] getSWires}]] {
         foreach wire [$swire getWires] {
             if {[$wire isVia] || [$wire getTechLayer] ne $top_metal1} {
                 continue
@@ -175,7 +175,9 @@ foreach inst [$block getInsts] {
         }
         lassign $rail - rail_bottom - rail_top
         set ring_bottom [lindex $north_side(VSS) 1]
-        set span [free_span VDD [$box xMin] [$box xMax] $ring_bottom $rail_top $clearance]
+        # The join keeps clear of the VSS straps too, whose own cuts to the
+        # ring would meet the join's cuts.
+        set span [free_span {VDD VSS} [$box xMin] [$box xMax] $ring_bottom $rail_top $clearance]
         if {$span eq "" || [lindex $span 1] - [lindex $span 0] < 20 * $dbu} {
             error "[$inst getName]: VDD straps leave no room for a join"
         }
