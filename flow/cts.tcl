@@ -142,7 +142,7 @@ for {set stage 0} {$stage <= $stages} {incr stage} {
     set y [expr {$trunk_top - $stage * $step}]
     set master [expr {$stage < $stages ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
     set buffer [new_cell $master $name $centre_x $y]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $previous
     [$buffer findITerm X] connect $net

@@ -149,7 +149,7 @@ foreach held $::clock_held {
     set name clock_leaf_$wrapper
     lassign [pin_centre $iterm] x y
     set copy [new_cell [[$leaf_driver getMaster] getName] $name [microns $x] [microns $y]]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$copy findITerm A] connect $parent
     [$copy findITerm [expr {[is_inverter $copy] ? "Y" : "X"}]] connect $net
@@ -178,7 +178,7 @@ foreach held $::clock_held {
         set share [expr {double($stage) / $stages}]
         set buffer [new_cell sg13g2_buf_8 ${branch}_$stage [microns [expr {$x + $share * ($u - $x)}]] \
             [microns [expr {$y + $share * ($v - $y)}]]]
-        set net [odb::dbNet_create $block ${branch}_$stage]
+        set net [odb::dbNet_create $block ${branch}_${stage}_net]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $previous
         [$buffer findITerm X] connect $net
@@ -225,7 +225,7 @@ foreach held $::clock_held {
         lassign [$head getLocation] x y
         set name ${branch}_delay_$added
         set buffer [new_cell sg13g2_buf_2 $name [microns $x] [microns $y]]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK
         [$head findITerm A] disconnect
         [$buffer findITerm A] connect $source
