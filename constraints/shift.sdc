@@ -88,8 +88,8 @@ set_output_delay -clock drv_clk -max 20.0 $masked_outputs
 # The tester holds the other port inputs steady in test modes.
 set_false_path -from $held_inputs
 
-# The tester strobes only the scan outputs in test modes and masks the others.
-set_false_path -to $masked_outputs
+# The tester strobes only the scan outputs and masks the others. No path of
+# shift mode reaches them, so they need no exception here, unlike capture.
 
 # ---------------------------------------------------------------- asynchronous inputs
 set async_inputs [get_ports {tach rst_n bist_start}]

@@ -206,6 +206,12 @@ reason = "port pins held by the tester in test modes"
 name    = "*"
 load_ff = 2000
 
+# the valid pin is held by the tester in test modes and timed like the scan inputs
+[[timing.port]]
+name     = "smp_valid"
+modes    = ["shift", "capture"]
+input_ns = [20.0, 20.0]
+
 # ---------------------------------------------------------------- power
 # the sustained workload's overlap window, marked by the bench
 [power]
