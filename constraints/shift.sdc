@@ -85,11 +85,12 @@ set masked_outputs [get_ports {drv_data[15] drv_data[14] drv_data[13] drv_data[1
 set_output_delay -clock drv_clk -min 0.0 $masked_outputs
 set_output_delay -clock drv_clk -max 20.0 $masked_outputs
 
-# The tester holds the other port inputs steady in test modes.
-set_false_path -from $held_inputs
+# The tester holds the other port inputs steady in test modes. The scan
+# flops' data inputs are disabled in shift, so no path starts at them and
+# they need no exception here, unlike capture.
 
-# The tester strobes only the scan outputs and masks the others. No path of
-# shift mode reaches them, so they need no exception here, unlike capture.
+# The tester strobes only the scan outputs in test modes and masks the others.
+set_false_path -to $masked_outputs
 
 # ---------------------------------------------------------------- asynchronous inputs
 set async_inputs [get_ports {tach rst_n bist_start}]

@@ -169,14 +169,6 @@ scheme = "reset"
 from   = ["rst_n", "u_core.u_test_clock.smp_hold_q"]
 reason = "pin reset and the sample domain's stretched reset, each released through a reset synchronizer"
 
-# In shift mode the first stage of each pin synchronizer is also a chain
-# link, and the tester holds both pins.
-[[crossing]]
-scheme = "other"
-from   = ["tach", "bist_start"]
-modes  = ["shift"]
-reason = "pins held by the tester while the chains shift"
-
 [[crossing]]
 scheme = "synchroniser"
 from   = ["tach", "bist_start"]
