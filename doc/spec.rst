@@ -607,9 +607,22 @@ The south edge holds 42 pads of 80 um, abutted, which sets the die width:
 ring and its spacing. The twelve macros cover 1.643 mm2 (ten of 0.1501 and two
 of 0.0708). The plan's estimate of 1.27 mm2 of cells gave a core of about
 3,200 x 1,720 um. The first synthesis measured 1.61 mm2 of cells, which grow by
-about 10 % with scan flops, ties and repair, so the trial core is
-3,199.7 x 2,173.5 um and the die 4,000 x 2,977 um (run r06). The height is
-fixed at RTL freeze from the routed cell area.
+about 10 % with scan flops, ties and repair, so the trial core was
+3,199.7 x 2,173.5 um and the die 4,000 x 2,977 um (run r06).
+
+The outline is fixed at RTL freeze from the routed design, as below. The
+routed chip holds 2.028 mm2 of standard cells (fill cells left out) and
+1.643 mm2 of macros, 52.78 % of the core (run r10), so the trial outline
+stands.
+
+===============  ==========================================
+Item             Outline
+===============  ==========================================
+die              0, 0 to 4,000.00, 2,977.28 um
+core             400.32, 400.68 to 3,600.00, 2,574.18 um
+core size        3,199.68 x 2,173.50 um, 6.9545 mm2
+utilization      53 % target, 52.78 % measured (r10)
+===============  ==========================================
 
 The cell count at two lanes is 98,576 against the planned 32,000; run r01
 gives the split by unit.

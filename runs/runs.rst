@@ -105,3 +105,12 @@ means the figure was not produced at that stage.
      - --
      - --
      - --
+   * - r10
+     - frozen RTL; balanced chains, own clock trees, 10 um grid straps, ECO; first whole sign-off
+     - GDS; whole sign-off
+     - +0.10 (flow); func met at every corner (sign-off)
+     - 0
+     - +0.11 (flow); met in every mode (sign-off)
+     - 1
+     - 0 router; 846 deck markers
+     - 2.03

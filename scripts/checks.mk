@@ -47,3 +47,10 @@ PIN_LIST_DOC ?= doc/interface.rst
 
 pin-list: $(CHECK_DB) $(PIN_LIST_DOC)
 	PIN_LIST_DB=$(CHECK_DB) PIN_LIST_DOC=$(PIN_LIST_DOC) $(LAYOUT) scripts/pin_list.tcl
+
+# ---------------------------------------------------------------- signal layers
+# Signal wiring of the final DEF on Metal1 to Metal5, the top metals being
+# the grid's. The pads' joins to their bond pads are pins and not read.
+.PHONY: signal-layers
+signal-layers: $(CHECK_LAYOUT)/6_final.def
+	python3 scripts/check_signal_layers.py $< --top-layer Metal5
