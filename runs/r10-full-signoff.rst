@@ -94,9 +94,16 @@ and missed by 14.08 ns, and the sdc check asked for their budget. The false
 path to the masked outputs is restored and the one from the held inputs is
 removed, since the scan flops' data inputs are disabled in shift. The
 crossing entry for the pin synchronizers in shift is removed, since shift
-mode is not searched. These fixes were checked by the project's link timing
-report (shift setup +0.452 ns, hold +0.069 ns) but not yet by a whole
-sign-off run.
+mode is not searched. A rerun of the command's crossings, slack, sdc and
+exceptions checks on the same layout then passed all four::
+
+    PASS  crossings    12 of 12 items passed
+    PASS  slack        84 of 84 items passed
+    PASS  sdc          43 of 43 items passed
+    PASS  exceptions   3 of 3 items passed
+    figures: period_ns=8.695 setup_slack_ns=0.02286 hold_slack_ns=0.087389
+
+The whole run has not been repeated since.
 
 4 DRC
 =====
