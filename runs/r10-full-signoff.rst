@@ -108,7 +108,9 @@ The whole run has not been repeated since.
 4 DRC
 =====
 
-The kit's deck found the markers below in the sealed, filled GDS.
+The kit's deck found the markers below in the sealed, filled GDS. One part
+of the deck (extra0) had not ended when the run was stopped, so the drc
+check gave no verdict and that part's markers are not counted.
 
 =================  =======  =================================================
 Rule               Count    Cause
