@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# planned size about 32,000 cells; ceiling at twice that, since synthesis settings alone move the count by half
-cells = 64000
+# planned size about 98,000 cells at two solver lanes, corrected from the first estimate of 32,000 by the
+# first synthesis; ceiling at twice that, since synthesis settings alone move the count by half
+cells = 196000
 
 # slow 1.08 V 125 C for setup, fast for hold, typical for power and IR drop
 [[corner]]
@@ -126,3 +127,15 @@ output_ns = [0.0, 20.0]
 [[goal]]
 figure = "bench_solve_cycles"
 max    = 4000
+
+# ---------------------------------------------------------------- outline
+# core fixed at RTL freeze for 53% utilization: 3,199.68 x 2,173.50 um, within two rows
+[[goal]]
+figure = "core_area_um2"
+min    = 6930000
+max    = 6980000
+
+# die 4,000.00 x 2,977.28 um, its width set by the south pads; at most one row more
+[[goal]]
+figure = "die_area_um2"
+max    = 11925000

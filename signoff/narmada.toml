@@ -4,7 +4,7 @@
 
 include = "signoff/narmada.limits.toml"
 design  = "design.json"
-patience = 3
+patience = 12
 
 [files]
 synth = "build/flow/synth/narmada_chip.v"
