@@ -605,15 +605,42 @@ The south edge holds 42 pads of 80 um, abutted, which sets the die width:
 42 x 80 + 2 x 180 (corners) + 2 x (70 + 70) (bond pad and seal ring) =
 4,000 um. The core is 3,200 um wide, leaving 400 um on each side for the pad
 ring and its spacing. The twelve macros cover 1.643 mm2 (ten of 0.1501 and two
-of 0.0708). The plan's estimate of 1.27 mm2 of cells gave a core of about
-3,200 x 1,720 um. The first synthesis measured 1.61 mm2 of cells, which grow by
-about 10 % with scan flops, ties and repair, so the trial core was
-3,199.7 x 2,173.5 um and the die 4,000 x 2,977 um (run r06).
+of 0.0708).
 
-The outline is fixed at RTL freeze from the routed design, as below. The
-routed chip holds 2.028 mm2 of standard cells (fill cells left out) and
-1.643 mm2 of macros, 52.78 % of the core (run r10), so the trial outline
-stands.
+The first estimate of the logic was about 32,000 cells (1.27 mm2 with 20 % for
+the clock tree and repair). The first synthesis at the planned two lanes
+measured 98,576 cells and 1.61 mm2 (run r01), and the planned size is
+corrected to about 98,000 cells. The ceiling of the specification's cell
+limit is twice that, 196,000, because synthesis settings alone move the count
+by about half. The table below gives the split of r01 by unit, each unit
+synthesized alone.
+
+=====================================  ==============  ===========
+Unit                                   First estimate  r01
+=====================================  ==============  ===========
+solver (working vectors, read ports,   0.76 mm2        0.89 mm2,
+lanes, sequencer, update)                              49,073 cells
+resampler                              in other units  0.17 mm2
+order_extract                          in other units  0.19 mm2
+order_synth                            in other units  0.14 mm2
+ports, parser, registers, BIST,        in other units  0.07 mm2
+test clocks, macro wrappers
+all other units                        0.30 mm2        0.57 mm2
+chip at two lanes                      1.27 mm2        1.61 mm2,
+                                                       98,576 cells
+=====================================  ==============  ===========
+
+Most of the difference lies in the lanes and the update path, whose 24 x 16
+multipliers are split into two stages for the substitution loop, and in the
+resampler's 1,536 sample flops and the extractor's eight multipliers, which
+the first estimate left out.
+
+With about 10 % more area from scan flops, ties and repair, a core of
+3,199.7 x 2,173.5 um holds the design at 53 % (run r06). The outline was then
+fixed at RTL freeze from the routed design, which holds 2.028 mm2 of standard
+cells (fill cells left out) and 1.643 mm2 of macros, 52.78 % of the core
+(run r10). The floorplan script places exactly the boxes below, and the
+floorplan check holds the layout to them.
 
 ===============  ==========================================
 Item             Outline
@@ -621,11 +648,14 @@ Item             Outline
 die              0, 0 to 4,000.00, 2,977.28 um
 core             400.32, 400.68 to 3,600.00, 2,574.18 um
 core size        3,199.68 x 2,173.50 um, 6.9545 mm2
+die size         11.9091 mm2
 utilization      53 % target, 52.78 % measured (r10)
 ===============  ==========================================
 
-The cell count at two lanes is 98,576 against the planned 32,000; run r01
-gives the split by unit.
+The core's corners lie on the placement grid (0.48 um sites, 3.78 um rows),
+and its height is 575 rows. The ring and its spacing take 400.32 um on the
+west, 400.00 um on the east, 400.68 um on the south and 403.10 um on the
+north.
 
 12.2 Timing budgets
 -------------------

@@ -21,70 +21,52 @@ set pin_list {
     west  {VSS VDD VSS VDD bist_start scan_en test_mode tach rst_n}
 }
 
-# ---------------------------------------------------------------- die width
+# ---------------------------------------------------------------- outline
 # The south edge holds its pads abutted, which sets the die width. The core
-# keeps 400 um of the die on each side for the ring and its spacing.
+# was sized for 53 % utilization and fixed at RTL freeze, so it no longer
+# follows the netlist. Both boxes are derived in the specification's die and
+# core section, and the floorplan check holds the layout to them.
 set pad_pitch 80.0
 set pad_depth $::env(IO_LENGTH)
 set corner_size 180.0
 set ring_offset [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)}]
 set south_count [llength [dict get $pin_list south]]
 set die_width [expr {$south_count * $pad_pitch + 2 * $corner_size + 2 * $ring_offset}]
-set core_width 3200.0
-set core_margin [expr {($die_width - $core_width) / 2}]
-
-# ---------------------------------------------------------------- core height
-# The stock step has already made a square core from CORE_UTILIZATION. The pad
-# ring fixes the width, so the floorplan is made again here from the height.
-# Cells count with their scan twins, which replace them before placement.
-set scan_twins {
-    sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
-    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-}
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master isCore]} {
-        if {[dict exists $scan_twins [$master getName]]} {
-            set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
-            set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-        }
-        set cell_area [expr {$cell_area + $area}]
-    }
+if {abs($die_width - 4000.0) > 0.001} {
+    error "the south pads give a die [format %.2f $die_width] um wide, not the frozen 4,000 um"
 }
 
-# Every kit flop has a reset pin, and each register without a reset gets a tie
-# cell of its own at the floorplan. With the buffers of placement repair that
-# adds about 10 % to the cells, so the core is sized for the placed cells.
-set repair_growth 1.10
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_height [expr {($repair_growth * $cell_area + $macro_area) / $utilization / $core_width}]
+set die_box  {0.0 0.0 4000.0 2977.28}
+set core_box {400.32 400.68 3600.0 2574.18}
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set core_height [expr {$core_y1 - $core_y0}]
+puts [format "Core %.2f x %.2f um, die %.2f x %.2f um (frozen)" \
+    [expr {$core_x1 - $core_x0}] $core_height [lindex $die_box 2] [lindex $die_box 3]]
 
 # The flank stack (two 512x64 macros on end and one 256x48 across the top, with
-# channels of at least 20 um) sets a floor under the height.
+# channels of at least 20 um) must fit in the core.
 set long_side 784.48
 set short_side 191.34
 set small_height 118.78
 set channel 20.0
 set stack_height [expr {2 * $long_side + $small_height + 2 * $channel}]
 if {$core_height < $stack_height} {
-    puts "Core height [format %.1f $core_height] um is raised to the macro stack, [format %.1f $stack_height] um"
-    set core_height $stack_height
+    error "core height [format %.1f $core_height] um is below the macro stack, [format %.1f $stack_height] um"
 }
-set row_height 3.78
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "Cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
 
-initialize_floorplan -site $::env(PLACE_SITE) \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $die_box -core_area $core_box
 source $::env(MAKE_TRACKS)
+
+# The floorplan command snaps the core to the site grid. The frozen box
+# already lies on it, so any change here means the kit or the site changed.
+set core [$block getCoreArea]
+set placed_core [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+    [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+foreach placed $placed_core frozen $core_box {
+    if {abs($placed - $frozen) > 0.001} {
+        error "core placed at $placed_core, not at the frozen $core_box"
+    }
+}
 
 # ---------------------------------------------------------------- pad ring
 add_global_connection -net VDD -pin_pattern {^vdd$} -power

@@ -18,6 +18,22 @@ proc microns {value} {
     return [expr {$value / $dbu}]
 }
 
+# ---------------------------------------------------------------- outline
+# Die and core boxes fixed at RTL freeze, as the specification derives them.
+set frozen_boxes {
+    die  {0.0 0.0 4000.0 2977.28}
+    core {400.32 400.68 3600.0 2574.18}
+}
+foreach {name box} [list die [$block getDieArea] core [$block getCoreArea]] {
+    set placed [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    foreach value $placed frozen [dict get $frozen_boxes $name] {
+        if {abs($value - $frozen) > 0.001} {
+            fault "$name box $placed differs from the frozen [dict get $frozen_boxes $name]"
+            break
+        }
+    }
+}
+
 # ---------------------------------------------------------------- utilization
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
