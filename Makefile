@@ -121,7 +121,7 @@ test-timing:
 # Every stage is rebuilt from the committed files, then the project's own
 # checks and the sign-off command run. Each runs to its end, and the target
 # fails if any of them failed.
-OWN_CHECKS := ci-floorplan clock-report test-timing utilization pin-list signal-layers \
+OWN_CHECKS := ci-floorplan clock-report test-timing utilization pin-list signal-layers signal-layers-negative \
               netsim-scan ir-shift netsim-bist netsim-reset netsim-negative
 
 .PHONY: signoff

@@ -50,7 +50,19 @@ pin-list: $(CHECK_DB) $(PIN_LIST_DOC)
 
 # ---------------------------------------------------------------- signal layers
 # Signal wiring of the final DEF on Metal1 to Metal5, the top metals being
-# the grid's. The pads' joins to their bond pads are pins and not read.
-.PHONY: signal-layers
+# the grid's. A signal pin above Metal5 must lie on a pad or bond pad. The
+# negative run moves one Metal5 wire of a signal net to TopMetal1 in a copy
+# of the DEF and must see the check fail.
+.PHONY: signal-layers signal-layers-negative
+SIGNAL_LAYERS = python3 scripts/check_signal_layers.py --top-layer Metal5 \
+                --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+
 signal-layers: $(CHECK_LAYOUT)/6_final.def
-	python3 scripts/check_signal_layers.py $< --top-layer Metal5
+	$(SIGNAL_LAYERS) $<
+
+signal-layers-negative: $(CHECK_LAYOUT)/6_final.def
+	mkdir -p $(CHECKS)
+	awk '/^NETS / { nets = 1 } nets && !moved && / NEW Metal5 / { sub(/ NEW Metal5 /, " NEW TopMetal1 "); moved = 1 } \
+	    { print } END { if (!moved) exit 1 }' $< > $(CHECKS)/moved_wire.def
+	! $(SIGNAL_LAYERS) $(CHECKS)/moved_wire.def
+	rm $(CHECKS)/moved_wire.def
