@@ -71,9 +71,10 @@ export SEAL_GDS              = $(RESULTS_DIR)/sealring.gds
 export ADDITIONAL_GDS        = $(foreach name,$(SRAM_NAMES),$(PLATFORM_HOME)/$(PLATFORM)/gds/$(name).gds)
 
 # The ECO on the routed design restores the hold margin that routing takes.
-# The clock hooks already drive the forwarded clock's pad through a buffer
-# chain, so no clock load pin needs a buffer of its own here.
-export ECO_SETUP_MARGIN      = 0.0
+# Sign-off's extraction of the r10 layout read every stage of the worst path
+# about 1 % slower than the flow's (0.08 ns over 8 ns of logic), so setup is
+# repaired to 0.15 ns here.
+export ECO_SETUP_MARGIN      = 0.15
 export ECO_HOLD_MARGIN       = 0.1
 export ECO_BUFFER_PINS       =
 export ECO_BUFFER_CELL       = sg13g2_buf_8
