@@ -98,6 +98,7 @@ include flow/route.mk
 
 # ---------------------------------------------------------------- own checks of the layout
 include scripts/checks.mk
+include scripts/views.mk
 include tests/netlist.mk
 
 .PHONY: clock-report test-timing

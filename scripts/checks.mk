@@ -48,6 +48,11 @@ PIN_LIST_DOC ?= doc/interface.rst
 pin-list: $(CHECK_DB) $(PIN_LIST_DOC)
 	PIN_LIST_DB=$(CHECK_DB) PIN_LIST_DOC=$(PIN_LIST_DOC) $(LAYOUT) scripts/pin_list.tcl
 
+# The pads of the routed design as a table, which is committed.
+.PHONY: pin-list-doc
+pin-list-doc: $(CHECK_DB)
+	PIN_LIST_DB=$(CHECK_DB) PIN_LIST_RST=doc/pin_list.rst $(LAYOUT) scripts/write_pin_list.tcl
+
 # ---------------------------------------------------------------- signal layers
 # Signal wiring of the final DEF on Metal1 to Metal5, the top metals being
 # the grid's. A signal pin above Metal5 must lie on a pad or bond pad. The
