@@ -71,10 +71,10 @@ export SEAL_GDS              = $(RESULTS_DIR)/sealring.gds
 export ADDITIONAL_GDS        = $(foreach name,$(SRAM_NAMES),$(PLATFORM_HOME)/$(PLATFORM)/gds/$(name).gds)
 
 # The ECO on the routed design restores the hold margin that routing takes.
-# Sign-off's extraction of the r10 layout read every stage of the worst path
-# about 1 % slower than the flow's (0.08 ns over 8 ns of logic), so setup is
-# repaired to 0.15 ns here.
-export ECO_SETUP_MARGIN      = 0.15
+# It runs before metal fill, whose coupling takes 0.08 ns from the worst
+# setup path, and sign-off's extraction reads that path another 0.08 ns
+# slower than the flow's (run r11). Setup is therefore repaired to 0.3 ns.
+export ECO_SETUP_MARGIN      = 0.3
 export ECO_HOLD_MARGIN       = 0.1
 export ECO_BUFFER_PINS       =
 export ECO_BUFFER_CELL       = sg13g2_buf_8

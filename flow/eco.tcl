@@ -83,7 +83,15 @@ if {$setup_before < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
 }
 if {$hold_before < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -verbose
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+}
+
+# Hold buffers and the cells resized for them can take setup slack on the
+# paths that they share with setup-critical ends, so setup is judged again.
+set setup_after_hold [worst_slack -max]
+puts [format "ECO: setup %.3f ns after hold repair" $setup_after_hold]
+if {$setup_after_hold < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
 }
 
 # ---------------------------------------------------------------- placement

@@ -2,7 +2,7 @@
 # checks.mk : IR drop, utilization and pin list of the layout
 # ============================================================================
 
-.PHONY: ir-shift utilization pin-list
+.PHONY: ir-shift ir-maps utilization pin-list
 
 CHECKS        := build/checks
 CHECK_LAYOUT  ?= $(BUILD)/results/ihp-sg13g2/narmada/eco
@@ -32,6 +32,31 @@ ir-shift: $(filter-out stand-in,$(SHIFT_ACTIVITY)) $(IR_DB) $(filter-out estimat
 	    IR_MODE=shift IR_LIMIT_MV=$(IR_LIMIT_MV) IR_OUT=$(CHECKS)/ir_shift \
 	    IR_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	    $(LAYOUT) scripts/shift_ir.tcl
+
+# ---------------------------------------------------------------- IR drop maps
+# Pin voltages of the sign-off command's functional workload and of the shift
+# check above, each rail drawn over the core outline fixed at RTL freeze. All
+# four maps share one colour scale, which a map raises to its own worst drop
+# where that is higher. IR_MAPS=doc/img renews the pictures of the documents,
+# and IR_MAP_RUN names the run in their titles.
+IR_MAPS         ?= $(CHECKS)/ir_maps
+IR_MAP_SIGNOFF  ?= build/signoff/narmada/ir
+IR_MAP_SHIFT    ?= $(CHECKS)/ir_shift
+IR_MAP_SCALE_MV ?= 5
+IR_MAP_RUN      ?=
+CORE_AREA       := 400.32,400.68,3600.00,2574.18
+
+IR_MAP = python3 scripts/ir_map.py --area $(CORE_AREA) --scale-mv $(IR_MAP_SCALE_MV)
+
+ir-maps:
+	mkdir -p $(IR_MAPS)
+	for net in VDD VSS; do \
+	    lower=$$(echo $$net | tr A-Z a-z); \
+	    $(IR_MAP) $(IR_MAP_SIGNOFF)/$$net.voltage.csv --net $$net -o $(IR_MAPS)/ir_func_$$lower.png \
+	        --title "$$net, functional workload$(if $(IR_MAP_RUN), (run $(IR_MAP_RUN)))" || exit 1; \
+	    $(IR_MAP) $(IR_MAP_SHIFT)/voltage_$$net.csv --net $$net -o $(IR_MAPS)/ir_shift_$$lower.png \
+	        --title "$$net, shift with random fill$(if $(IR_MAP_RUN), (run $(IR_MAP_RUN)))" || exit 1; \
+	done
 
 # ---------------------------------------------------------------- utilization
 # Cells and macros over the core of the routed design, against the 53 %
