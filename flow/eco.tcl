@@ -86,6 +86,19 @@ if {$hold_before < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 }
 
+# The functional constraints hold the scan enable low, which hides the scan
+# paths from hold repair. Within a stagger group, shift moves data along them
+# on one clock edge, as in functional mode, so their hold is repaired here
+# with the enable left free. Links between groups gain 10 ns in shift and are
+# only made safer.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins u_core?u_test_clock?scan_enable_q*/Q]
+set scan_hold [worst_slack -min]
+puts [format "ECO: hold %.3f ns with the scan paths" $scan_hold]
+if {$scan_hold < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+}
+
 # Hold buffers and the cells resized for them can take setup slack on the
 # paths that they share with setup-critical ends, so setup is judged again.
 set setup_after_hold [worst_slack -max]
