@@ -32,15 +32,13 @@ foreach group {0 1 2 3} {
         [get_pins $test_clock.u_grp_gate$group.u_cell/GCLK]
 }
 
-# ---------------------------------------------------------------- drv_clk_div and drv_clk
+# ---------------------------------------------------------------- drv_clk
 # The divider is aligned to the stagger phase in test modes, so the drive
-# clock pulses with group 0. It is defined on the gate after the divider register.
-create_generated_clock -name drv_clk_div -source [get_ports clk] -edges {1 2 9} \
-    [get_pins $test_clock.u_drv_gate.u_cell/GCLK]
-
-# The drive clock is forwarded through its pad and counts at the output pin.
-create_generated_clock -name drv_clk -source [get_pins $test_clock.u_drv_gate.u_cell/GCLK] \
-    -divide_by 1 [get_ports drv_clk]
+# clock rises with group 0 and stays high for 20 ns. It is made by the register
+# drv_clk_q and counts at the output pin, with clk as master, so that its
+# latency runs through the register and the pad. The drive domain runs on
+# group 3 here, so drv_clk_div clocks nothing and is not defined.
+create_generated_clock -name drv_clk -source [get_ports clk] -edges {1 5 9} [get_ports drv_clk]
 
 # ---------------------------------------------------------------- clock multiplexers
 # In test modes the sample domain runs on group 0 and the drive domain on

@@ -24,10 +24,13 @@ create_generated_clock -name drv_clk_div -source [get_ports clk] -edges {1 2 9} 
     [get_pins $test_clock.u_drv_gate.u_cell/GCLK]
 
 # ---------------------------------------------------------------- drv_clk
-# The drive clock is forwarded through its pad, so the drive port counts from
-# the clock at the output pin.
-create_generated_clock -name drv_clk -source [get_pins $test_clock.u_drv_gate.u_cell/GCLK] \
-    -divide_by 1 [get_ports drv_clk]
+# The drive clock is the register drv_clk_q on clk, forwarded through its pad,
+# so the drive port counts from the clock at the output pin. It is defined at
+# the pin with clk as master, so that its latency runs through the tree, the
+# register and the pad, and not on the register's output, which would stop
+# the tree builder. It is high for two core cycles in four and rises with
+# drv_clk_div.
+create_generated_clock -name drv_clk -source [get_ports clk] -edges {1 5 9} [get_ports drv_clk]
 
 # ---------------------------------------------------------------- smp_clk
 create_clock -name smp_clk -period 40.0 [get_ports smp_clk]

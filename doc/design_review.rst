@@ -139,3 +139,14 @@ The cases below were found by reading the plan; none was run at the time.
        and strobed 20 ns after its own group's edge (specification, section
        9.4), in the constraints and the scan simulation alike.
      - Shift-mode constraints; scan shift simulation (not built yet).
+   * - R2-6
+     - The forwarded ``drv_clk`` was the gated core clock, high for 4.35 ns of
+       each 34.78 ns. Into the board's 2 pF load at the slow corner that high
+       phase depends on the pad's slew, and the board receiver expects a
+       symmetric ``clk`` / 4.
+     - major
+     - ``drv_clk`` is made by a register on ``clk`` in ``test_clock``, high for
+       two core cycles and low for two; its rising edge stays on the edge that
+       ``drv_clk_div`` passes (group 0's edge in test modes).
+     - Bench drive-clock duty and phase check; sign-off slack on the drive
+       port.

@@ -29,7 +29,7 @@ Pin                Dir   Width  Clock             Function
 ``smp_clk``        in    1      --                sample port clock, 25 MHz
 ``smp_valid``      in    1      ``smp_clk``       word valid
 ``smp_data``       in    16     ``smp_clk``       word; scan inputs on bits 7:0
-``drv_clk``        out   1      --                forwarded ``clk`` / 4
+``drv_clk``        out   1      --                forwarded ``clk`` / 4, 50 % duty
 ``drv_valid``      out   1      ``drv_clk``       word valid
 ``drv_data``       out   16     ``drv_clk``       word; scan outputs on bits 7:0
 ``sts_lock``       out   1      ``drv_clk``       tracker locked
@@ -40,10 +40,30 @@ Pin                Dir   Width  Clock             Function
 
 Inputs are sampled by ``smp_clk`` with 2 ns minimum and 18 ns maximum input
 delay. Outputs change after the rising edge of ``drv_clk`` and are valid
-14 ns before the next one. ``drv_clk`` is high for 4.35 ns of each
-34.78 ns period, so receivers use its rising edge only. ``drv_clk`` is held
-low while ``rst_n`` is low, and its first rising edge comes within eight
-core cycles after ``rst_n`` rises.
+14 ns before the next one, so receivers sample on the rising edge. ``drv_clk``
+is made by a register on the core clock and is high for two core cycles and
+low for two. It is held low while ``rst_n`` is low, and its first rising edge
+comes within eight core cycles after ``rst_n`` rises.
+
+The drive clock and the output timing at the pins are given below, with the
+board's 2 pF load on every output. The output times count from the rising
+edge of ``drv_clk`` at its own pin.
+
+==============================  ==========================  ===================
+Parameter                       func, bist                  shift, capture
+==============================  ==========================  ===================
+``drv_clk`` period              34.78 ns, four ``clk``      40 ns, four ``clk``
+``drv_clk`` high and low time   17.39 ns each               20 ns each
+``drv_clk`` rising edge         ``clk`` edge of the         ``clk`` edge of
+                                ``drv_clk_div`` pulse       group 0
+output valid before the edge    14 ns                       --
+output held after the edge      0 ns                        --
+==============================  ==========================  ===================
+
+The output pad rises more slowly than it falls, so the high time at the pin
+is up to 0.4 ns shorter than in the table at the slow and fast corners. In
+test modes the tester masks every output but the scan outputs, which are
+strobed against the group edges (specification, section 9.4).
 
 1.2 Pin list
 ------------

@@ -76,7 +76,8 @@ Unit               Function                                                     
 ``order_synth``    output synthesis, ``u_amp`` port and clear, bank bits         core
 ``drv_tx``         drive port framing, status packet, status pins                ``drv_clk_div``
 ``mbist``          March C- on all 12 macros, collars, idle handshake            core
-``test_clock``     stagger phase, group clock gates, divider, muxes, resets      ``clk``
+``test_clock``     stagger phase, group clock gates, divider, forwarded clock,   ``clk``
+                   muxes, resets
 =================  ============================================================  ==================
 
 2 Number formats
@@ -489,17 +490,22 @@ Clock              Source                                  func, bist    shift, 
 ``smp_clk``        pad ``smp_clk``, asynchronous           40 ns         not used
 ``drv_clk_div``    ``clk`` / 4, on the gate after the      34.78 ns      40 ns
                    divider register
-``drv_clk``        forwarded on the output pad             34.78 ns      40 ns
+``drv_clk``        ``clk`` / 4 from the register           34.78 ns      40 ns
+                   ``drv_clk_q``, forwarded on the pad
 ``clk_grp0..3``    group clock gates in ``test_clock``     not defined   40 ns
 =================  ======================================  ============  ============
 
 The drive clock is synchronous to the core clock, so transfers from the core
 to the drive domain are timed, not synchronized. ``drv_clk_div`` is the core
 clock gated to one pulse in four, so the drive registers share the core
-clock's edges, and ``drv_clk`` at the pad is high for half a core period
-(4.35 ns) in each 34.78 ns. The sample domain is
-asynchronous; it reaches the core only through the FIFO's Gray pointers and
-the overflow flag's synchronizer.
+clock's edges. The forwarded ``drv_clk`` is not the gated clock but the
+output of a register on ``clk`` in ``test_clock``. It rises on the core clock
+edge that ``drv_clk_div`` passes and falls two core cycles later, so the pad
+carries a symmetric ``clk`` / 4, high for 17.39 ns in each 34.78 ns. The
+register is cleared by the synchronized port reset, which holds ``drv_clk``
+low in reset, and its first rising edge comes with the first pulse of
+``drv_clk_div``. The sample domain is asynchronous; it reaches the core only
+through the FIFO's Gray pointers and the overflow flag's synchronizer.
 
 9.2 Modes
 ---------
@@ -517,9 +523,10 @@ capture    1              0            all groups pulse together with group 0
 
 In test modes the sample domain runs on ``clk_grp0`` and the drive domain on
 ``clk_grp3`` through ``clock_mux``, every reset follows ``rst_n`` directly,
-and ``drv_clk`` rises with ``clk_grp0``. ``scan_en`` is registered in
-``test_clock`` and changes only after group 3's pulse, and no group pulses in
-the 40 ns cycle after each change, so a shift round is never split.
+and ``drv_clk`` rises with ``clk_grp0`` and is high for 20 ns. ``scan_en`` is
+registered in ``test_clock`` and changes only after group 3's pulse, and no
+group pulses in the 40 ns cycle after each change, so a shift round is never
+split.
 
 9.3 Stagger groups
 ------------------

@@ -41,9 +41,9 @@ export PLACE_DENSITY         = 0.50
 
 # ---------------------------------------------------------------- clock tree
 # The hooks build the trunk from the clock pad to the gates at the core
-# centre and hang the macros, the clock multiplexers' test inputs and the
-# forwarded clock's pad on the built trees. Repair runs in the second hook,
-# after all of that. Leaves drive 8 sinks at most, the kit's fanout limit.
+# centre and hang the macros and the clock multiplexers' test inputs on the
+# built trees. Repair runs in the second hook, after all of that. Leaves
+# drive 8 sinks at most, the kit's fanout limit.
 # CTS_BUF_DISTANCE stays unset: at 160 um the tree came out 0.6 ns later and
 # up to 27 cells deep.
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
@@ -74,6 +74,8 @@ export ADDITIONAL_GDS        = $(foreach name,$(SRAM_NAMES),$(PLATFORM_HOME)/$(P
 # It runs before metal fill, whose coupling takes 0.08 ns from the worst
 # setup path, and sign-off's extraction reads that path another 0.08 ns
 # slower than the flow's (run r11). Setup is therefore repaired to 0.3 ns.
+# The forwarded clock's pad is driven by a register, and its net is repaired
+# like any other data net, so no clock load pin needs a buffer of its own.
 export ECO_SETUP_MARGIN      = 0.3
 export ECO_HOLD_MARGIN       = 0.1
 export ECO_BUFFER_PINS       =

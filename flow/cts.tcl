@@ -61,10 +61,11 @@ set clock_pad  [$block findInst u_pad_clk]
 
 # ---------------------------------------------------------------- pins held off the tree
 # The tree builder would give the macros a tree of their own, and it would
-# balance the whole clock against the test inputs of the clock multiplexers
-# and the forwarded clock's pad. These pins leave their nets here and join the
-# built trees afterwards. Each is kept with the gate that drove it, and the
-# branches of the test and forwarded clocks with a name for their buffers.
+# balance the whole clock against the test inputs of the clock multiplexers.
+# These pins leave their nets here and join the built trees afterwards. Each
+# is kept with the gate that drove it, and the branches of the test clocks
+# with a name for their buffers. The forwarded clock's pad is driven by the
+# register drv_clk_q, whose clock pin stays on the tree as an ordinary sink.
 set ::clock_held {}
 proc hold_off {iterm {branch ""}} {
     set driver ""
@@ -90,7 +91,6 @@ foreach inst [$block getInsts] {
 }
 hold_off [$sample_mux findITerm A1] clock_sample_test
 hold_off [$drive_mux findITerm A1] clock_drive_test
-hold_off [[$block findInst u_pad_drv_clk] findITerm c2p] clock_drive_pad
 puts "Clock tree: [llength $::clock_held] pins held off the tree"
 
 # ---------------------------------------------------------------- gate cluster
@@ -105,6 +105,60 @@ foreach group {0 1 2 3} {
     move_cell $group_gate($group) [expr {$centre_x + ($group - 1.5) * $gate_pitch}] [expr {$centre_y - 8.0}]
 }
 move_cell $drive_gate $centre_x [expr {$centre_y - 16.0}]
+
+# ---------------------------------------------------------------- forwarded clock register
+# The register drv_clk_q and the gate ahead of its data input go to the core
+# edge beside the drv_clk pad, so that the pad hangs on a short wire. Placement
+# leaves them beside the divider and buffers the long way to the pad. That
+# chain bent the duty cycle by 0.4 ns and brought the clock to the pin so late
+# that every drive output took eight delay cells for hold. It is taken out
+# here, and it must not invert, because the pad then joins the register itself.
+set drive_register [clock_cell $test_clock?drv_clk_q*]
+set register_output [output_net $drive_register Q]
+set pad_input [[$block findInst u_pad_drv_clk] findITerm c2p]
+set chain {}
+set inverted 0
+set net [$pad_input getNet]
+while {[$net getName] ne [$register_output getName]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [llength [$net getITerms]] != 2
+        || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+        error "clock tree: [$net getName] between drv_clk_q and its pad is not a plain buffer chain"
+    }
+    lappend chain $driver
+    set inverted [expr {$inverted ^ [string match sg13g2_inv_* [[$driver getMaster] getName]]}]
+    set net [[$driver findITerm A] getNet]
+}
+if {$inverted} {
+    error "clock tree: the chain from drv_clk_q to its pad inverts"
+}
+$pad_input disconnect
+foreach inst $chain {
+    set net [output_net $inst [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+$pad_input connect $register_output
+
+lassign [pin_centre $pad_input] pad_x pad_y
+set edge_x [microns $pad_x]
+set edge_y [microns [$core yMin]]
+move_cell $drive_register $edge_x $edge_y
+set next_state [[$drive_register findITerm D] getNet]
+if {[llength [$next_state getITerms]] == 2} {
+    foreach iterm [$next_state getITerms] {
+        if {[$iterm isOutputSignal]} {
+            move_cell [$iterm getInst] [expr {$edge_x + 8.0}] $edge_y
+        }
+    }
+}
+puts [format "Clock tree: drv_clk_q beside its pad at %.1f %.1f um, %d chain cells taken out" \
+    $edge_x $edge_y [llength $chain]]
 
 # ---------------------------------------------------------------- trunk
 # The clock pad faces the channel between the two factor memories of the

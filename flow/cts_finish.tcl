@@ -158,11 +158,13 @@ foreach held $::clock_held {
         [$leaf_driver getName] [$parent getName]]
 }
 
-# ---------------------------------------------------------------- test and forwarded clocks
-# The test inputs of the clock multiplexers and the forwarded clock's pad each
-# get a chain of buffers, one every 300 um at most, from the top of their
-# gate's tree.
-set stage_length 300.0
+# ---------------------------------------------------------------- test clocks
+# The test inputs of the clock multiplexers each get a chain of strong
+# buffers, one every 600 um at most, from the top of their gate's tree. The
+# sample multiplexer can stand 1.4 mm from the gates, and a chain cut at
+# 300 um then reached it 0.38 ns after its aim, which broke hold on the scan
+# links into the sample domain in both test modes.
+set stage_length 600.0
 foreach held $::clock_held {
     lassign $held inst_name pin_name gate_name branch
     if {$branch eq ""} {
@@ -176,7 +178,7 @@ foreach held $::clock_held {
     set previous [output_net $gate GCLK]
     for {set stage 0} {$stage < $stages} {incr stage} {
         set share [expr {double($stage) / $stages}]
-        set buffer [new_cell sg13g2_buf_8 ${branch}_$stage [microns [expr {$x + $share * ($u - $x)}]] \
+        set buffer [new_cell sg13g2_buf_16 ${branch}_$stage [microns [expr {$x + $share * ($u - $x)}]] \
             [microns [expr {$y + $share * ($v - $y)}]]]
         set net [odb::dbNet_create $block ${branch}_${stage}_net]
         $net setSigType CLOCK
@@ -194,9 +196,8 @@ estimate_parasitics -placement
 # In test modes a domain behind a multiplexer belongs to a stagger group, so
 # its registers must come within the group's skew. The multiplexer's test
 # input aims at the group registers' median arrival less the domain's own
-# depth below the multiplexer, and the pad at the drive registers' median.
-# A chain that comes early gets small buffers at its head until it is within
-# half a buffer's delay (about 70 ps) of its aim.
+# depth below the multiplexer. A chain that comes early gets small buffers at
+# its head until it is within half a buffer's delay (about 70 ps) of its aim.
 # Functional mode holds the multiplexers on their functional inputs here, so
 # that no select pin passes for a clock.
 set_case_analysis 0 [get_ports test_mode]
@@ -209,7 +210,6 @@ set aim(clock_sample_test) [expr {[median_arrival [flops_below [output_net [cloc
     - [median_arrival $sample_flops] + [arrival [$sample_mux findITerm A0]]}]
 set aim(clock_drive_test) [expr {[median_arrival [flops_below [output_net [clock_cell $test_clock?u_grp_gate3?u_cell] GCLK]]]
     - [median_arrival $drive_flops] + [arrival [$drive_mux findITerm A0]]}]
-set aim(clock_drive_pad) [median_arrival $drive_flops]
 
 set half_step 0.035
 foreach held $::clock_held {

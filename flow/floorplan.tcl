@@ -115,7 +115,86 @@ foreach row {IO_NORTH IO_EAST IO_WEST IO_SOUTH} {
     place_io_fill -row $row {*}$::env(IO_FILLER_CELLS)
 }
 connect_by_abutment
+
+# The bond pads are placed on the I/O cells' edge, where they take the net
+# of the pin they touch, and are then moved 8 um out, with a strap across
+# the gap on each of their metals. The cells' pad pins are only 3 um deep,
+# so a bond pad on the cell edge breaks the kit's 7 um exit length (Pad.fR)
+# on every metal. The gap also keeps the opening 11.2 um from the cells'
+# guard ring (Pad.d1R) and 25 um from the seal ring (Pad.dR).
 place_bondpad -bond $::env(IO_BONDPAD_NAME) u_pad_* -offset [list 5.0 -$::env(IO_BONDPAD_SIZE)]
+
+set bond_master [[ord::get_db] findMaster $::env(IO_BONDPAD_NAME)]
+set bond_layers {}
+foreach mpin [[lindex [$bond_master getMTerms] 0] getMPins] {
+    foreach shape [$mpin getGeometry] {
+        lappend bond_layers [$shape getTechLayer]
+    }
+}
+set gap [expr {round(8.0 * $dbu)}]
+set die [$block getDieArea]
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $bond_master} {
+        continue
+    }
+    set net [[lindex [$inst getITerms] 0] getNet]
+    if {$net eq "NULL"} {
+        error "bond pad [$inst getName] touches no pad pin"
+    }
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set edge [lindex [lsort -integer -stride 2 -index 1 [list \
+        south [expr {$y0 - [$die yMin]}] north [expr {[$die yMax] - $y1}] \
+        west [expr {$x0 - [$die xMin]}] east [expr {[$die xMax] - $x1}]]] 0]
+    switch $edge {
+        south { lassign [list 0 -$gap [list $x0 [expr {$y1 - $gap}] $x1 $y1]] dx dy strap }
+        north { lassign [list 0 $gap [list $x0 $y0 $x1 [expr {$y0 + $gap}]]] dx dy strap }
+        west  { lassign [list -$gap 0 [list [expr {$x1 - $gap}] $y0 $x1 $y1]] dx dy strap }
+        east  { lassign [list $gap 0 [list $x0 $y0 [expr {$x0 + $gap}] $y1]] dx dy strap }
+    }
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    $inst setPlacementStatus $status
+
+    # The block pin drawn on the bond pad moves with it.
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set pin_box [lindex [$bpin getBoxes] 0]
+            if {[list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]] ne [list $x0 $y0 $x1 $y1]} {
+                continue
+            }
+            set layer [$pin_box getTechLayer]
+            set pin_status [$bpin getPlacementStatus]
+            odb::dbBPin_destroy $bpin
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $layer [expr {$x0 + $dx}] [expr {$y0 + $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}]
+            $bpin setPlacementStatus $pin_status
+        }
+    }
+
+    # The router takes a strap and the bond pad for one wire, so a layer with
+    # a maximum width (30 um on Metal2) gets a strip of that width at each
+    # end instead. Metal2 cannot go without, because extraction joins the
+    # bond pad to the cell's pin on Metal2 only.
+    set swire [odb::dbSWire_create $net ROUTED]
+    lassign $strap sx0 sy0 sx1 sy1
+    set upright [expr {$edge in {west east}}]
+    foreach layer $bond_layers {
+        set limit [$layer getMaxWidth]
+        if {$limit >= ($upright ? $sy1 - $sy0 : $sx1 - $sx0)} {
+            set pieces [list $strap]
+        } elseif {$upright} {
+            set pieces [list [list $sx0 $sy0 $sx1 [expr {$sy0 + $limit}]] [list $sx0 [expr {$sy1 - $limit}] $sx1 $sy1]]
+        } else {
+            set pieces [list [list $sx0 $sy0 [expr {$sx0 + $limit}] $sy1] [list [expr {$sx1 - $limit}] $sy0 $sx1 $sy1]]
+        }
+        foreach piece $pieces {
+            odb::dbSBox_create $swire $layer {*}$piece IOWIRE
+        }
+    }
+}
 remove_io_rows
 
 # ---------------------------------------------------------------- macros

@@ -146,7 +146,13 @@ proc free_span {nets low high bottom top clearance} {
 }
 
 # ---------------------------------------------------------------- joins
+# No join is wider than the 30 um of top metal that the kit allows without
+# slits (Slt.c). A VDD join as wide as its pin is therefore drawn as strips,
+# 5 um apart because wide lines side by side over 50 um need that (TM2.bR).
 set clearance [expr {round(3.0 * $dbu)}]
+set strip_limit [expr {round(30.0 * $dbu)}]
+set strip_space [expr {round(5.0 * $dbu)}]
+set grid [[ord::get_db_tech] getManufacturingGrid]
 set joined 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -165,8 +171,12 @@ foreach inst [$block getInsts] {
             error "[$inst getName] has no TopMetal2 vdd pin"
         }
         lassign $pin x0 y0 x1 y1
-        set join [list $x0 [lindex $north_side(VDD) 1] $x1 $y1]
-        add_wire VDD $top_metal2 $join
+        set count [expr {($x1 - $x0 + $strip_limit + 2 * $strip_space - 1) / ($strip_limit + $strip_space)}]
+        set strip_width [expr {($x1 - $x0 - ($count - 1) * $strip_space) / $count / $grid * $grid}]
+        for {set index 0} {$index < $count} {incr index} {
+            set left [expr {$x0 + $index * ($strip_width + $strip_space)}]
+            add_wire VDD $top_metal2 [list $left [lindex $north_side(VDD) 1] [expr {$left + $strip_width}] $y1]
+        }
         add_pin VDD $top_metal2 $pin
     } else {
         set rail [lindex [pin_boxes $inst vss $top_metal1] 0]
@@ -182,6 +192,10 @@ foreach inst [$block getInsts] {
             error "[$inst getName]: VDD straps leave no room for a join"
         }
         lassign $span x0 x1
+        if {$x1 - $x0 > $strip_limit} {
+            set x0 [expr {($x0 + $x1 - $strip_limit) / (2 * $grid) * $grid}]
+            set x1 [expr {$x0 + $strip_limit}]
+        }
         add_wire VSS $top_metal1 [list $x0 $ring_bottom $x1 $rail_top]
         add_via_array VSS [$inst getName]_ring [list $x0 $ring_bottom $x1 [lindex $north_side(VSS) 3]]
         set cap [list $x0 $rail_bottom $x1 $rail_top]

@@ -58,6 +58,7 @@ module narmada_core #(
         .rst_drv_req    (rst_drv_req),
         .clk_grp        (clk_grp),
         .drv_clk_div    (drv_clk_div),
+        .drv_clk        (drv_clk),
         .smp_domain_clk (smp_domain_clk),
         .drv_domain_clk (drv_domain_clk),
         .scan_enable    (scan_enable),
@@ -67,8 +68,6 @@ module narmada_core #(
         .rst_smp_core_n (rst_smp_core_n),
         .rst_drv_n      (rst_drv_n)
     );
-
-    assign drv_clk = drv_clk_div;
 
     // ========================================================================
     // Sample port, group 0

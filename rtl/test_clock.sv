@@ -17,6 +17,7 @@ module test_clock (
     // clocks
     output logic [3:0] clk_grp,
     output logic       drv_clk_div,
+    output logic       drv_clk,
     output logic       smp_domain_clk,
     output logic       drv_domain_clk,
     output logic       scan_enable,
@@ -48,6 +49,7 @@ module test_clock (
     logic [3:0] grp_en_q;
     logic [3:0] grp_en_next;
     logic       drv_div_q;
+    logic       drv_clk_q;
 
     assign phase_next  = phase_q + 2'd1;
     assign round_end   = (phase_q == 2'd3);
@@ -77,7 +79,10 @@ module test_clock (
 
     // The test clocking leaves reset on the synchronized port reset, because
     // the phase counter and the divider change state in their first cycle.
-    // The drive clock is held low until then.
+    // The forwarded drive clock is held low until then. It rises on the edge
+    // that drv_clk_div passes and falls two cycles later. It follows drv_div_q
+    // and not the phase, so its first rise after reset comes with the first
+    // pulse of drv_clk_div.
     always_ff @(posedge clk or negedge rst_port_n) begin
         if (!rst_port_n) begin
             phase_q       <= 2'd0;
@@ -87,12 +92,14 @@ module test_clock (
             quiet_q       <= 1'b0;
             grp_en_q      <= 4'b1111;
             drv_div_q     <= 1'b0;
+            drv_clk_q     <= 1'b0;
         end else begin
             phase_q   <= phase_next;
             scan_en_q <= scan_en;
             quiet_q   <= quiet_next;
             grp_en_q  <= grp_en_next;
             drv_div_q <= (phase_next == 2'd0);
+            drv_clk_q <= drv_div_q || (drv_clk_q && phase_q == 2'd1);
 
             if (round_end) begin
                 scan_target_q <= scan_wanted;
@@ -104,6 +111,7 @@ module test_clock (
     end
 
     assign scan_enable = scan_enable_q;
+    assign drv_clk     = drv_clk_q;
 
     // ------------------------------------------------------------------------
     // Group clock gates and drive divider

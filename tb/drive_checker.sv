@@ -35,6 +35,11 @@ module drive_checker (
   localparam int  pin_window_cycles  = 8;
   localparam int  sample_words       = 16;
   localparam int  status_words       = 8;
+  localparam int  drive_high_cycles  = 2;
+  localparam int  drive_low_cycles   = 2;
+  localparam int  port_reset_cycles  = 2;
+  localparam int  first_rise_cycles  = 8;
+  localparam real edge_tolerance     = 0.01;
   localparam bit [11:0] first_sequence = 12'd0;
 
   typedef enum logic [1:0] {NO_PACKET, SAMPLE_PACKET, STATUS_PACKET} packet_type;
@@ -372,22 +377,24 @@ module drive_checker (
   // ==========================================================================
   // Reset assertion
   // ==========================================================================
-  // rst_n asserts every reset asynchronously, so drv_valid is low 1 ns after
-  // it falls, ahead of any clock edge. The check at 1 ns covers the fall at
-  // time zero, which no event control may see.
-  task automatic check_reset_valid();
+  // rst_n asserts every reset asynchronously, so drv_valid and drv_clk are
+  // low 1 ns after it falls, ahead of any clock edge. The check at 1 ns
+  // covers the fall at time zero, which no event control may see.
+  task automatic check_reset_outputs();
     if (rst_n === 1'b0 && drv_valid !== 1'b0)
       report($sformatf("drv_valid %b 1 ns after rst_n fell", drv_valid));
+    if (rst_n === 1'b0 && drv_clk !== 1'b0)
+      report($sformatf("drv_clk %b 1 ns after rst_n fell", drv_clk));
   endtask
 
   initial begin
     #1ns;
-    check_reset_valid();
+    check_reset_outputs();
   end
 
   always @(negedge rst_n) begin
     #1ns;
-    check_reset_valid();
+    check_reset_outputs();
   end
 
   // ==========================================================================
@@ -412,12 +419,106 @@ module drive_checker (
     if (rst_n !== 1'b1) begin
       rise_valid = 0;
     end else begin
-      if (rise_valid && ($realtime - last_rise > 4.0 * period_ns + 0.01 ||
-                         $realtime - last_rise < 4.0 * period_ns - 0.01))
+      if (rise_valid && ($realtime - last_rise > 4.0 * period_ns + edge_tolerance ||
+                         $realtime - last_rise < 4.0 * period_ns - edge_tolerance))
         report($sformatf("drv_clk period %0.3f ns, not 4 x %0.3f ns", $realtime - last_rise, period_ns));
       last_rise = $realtime;
       rise_valid = 1;
     end
+  end
+
+  // ==========================================================================
+  // Drive clock waveform
+  // ==========================================================================
+  realtime clock_rise     = 0;
+  realtime drive_rise     = 0;
+  realtime drive_fall     = 0;
+  realtime release_time   = 0;
+  realtime launch_time    = 0;
+  logic    high_valid     = 0;
+  logic    low_valid      = 0;
+  logic    first_rise_due = 0;
+  logic    rise_pending   = 0;
+  logic    launch_pending = 0;
+
+  function automatic logic off_time(input realtime length, input real nominal);
+    return length > nominal + edge_tolerance || length < nominal - edge_tolerance;
+  endfunction
+
+  always @(negedge rst_n) begin
+    high_valid = 0;
+    low_valid = 0;
+    first_rise_due = 0;
+  end
+
+  always @(posedge rst_n) begin
+    release_time = $realtime;
+    first_rise_due = 1;
+  end
+
+  // high and low phases outside reset, which also catches any glitch
+  always @(posedge drv_clk) begin
+    if (rst_n !== 1'b1) begin
+      if ($realtime > 0)
+        report("drv_clk rose while rst_n is low");
+    end else begin
+      if (low_valid && off_time($realtime - drive_fall, drive_low_cycles * period_ns))
+        report($sformatf("drv_clk low for %0.3f ns, not %0d x %0.3f ns",
+                         $realtime - drive_fall, drive_low_cycles, period_ns));
+      if (first_rise_due && $realtime - release_time < port_reset_cycles * period_ns - edge_tolerance)
+        report($sformatf("drv_clk rose %0.3f ns after rst_n, before the port reset ended",
+                         $realtime - release_time));
+      first_rise_due = 0;
+      high_valid = 1;
+      rise_pending = 1;
+    end
+    drive_rise = $realtime;
+  end
+
+  always @(negedge drv_clk) begin
+    if (rst_n === 1'b1) begin
+      if (high_valid && off_time($realtime - drive_rise, drive_high_cycles * period_ns))
+        report($sformatf("drv_clk high for %0.3f ns, not %0d x %0.3f ns",
+                         $realtime - drive_rise, drive_high_cycles, period_ns));
+      low_valid = 1;
+    end
+    high_valid = 0;
+    drive_fall = $realtime;
+  end
+
+  always @(posedge clk) begin
+    clock_rise = $realtime;
+    if (first_rise_due && rst_n === 1'b1 &&
+        $realtime - release_time > first_rise_cycles * period_ns + edge_tolerance) begin
+      report($sformatf("no drv_clk rise within %0d core cycles after rst_n rose", first_rise_cycles));
+      first_rise_due = 0;
+    end
+  end
+
+  // drive port launch
+  always @(drv_valid or drv_data or sts_lock or sts_alarm or bist_done or bist_fail) begin
+    if (rst_n === 1'b1 && settled) begin
+      launch_time = $realtime;
+      launch_pending = 1;
+    end
+  end
+
+  // The edges are compared at the next falling edge of clk, when every event
+  // of the rising edge has been seen in whatever order. A soft drive reset
+  // clears the port on any core edge, so a change to all zeros is accepted
+  // while one is pending.
+  always @(negedge clk) begin
+    if (rise_pending && off_time(drive_rise - clock_rise, 0.0))
+      report($sformatf("drv_clk rose at %0.3f ns, off the rising edge of clk at %0.3f ns",
+                       drive_rise, clock_rise));
+    rise_pending = 0;
+
+    if (launch_pending && off_time(launch_time - drive_rise, 0.0) &&
+        !((drive_reset_pending || drive_resets != drive_resets_seen) &&
+          {drv_valid, drv_data, sts_lock, sts_alarm, bist_done, bist_fail} === '0))
+      report($sformatf("drive port changed at %0.3f ns, off the rising edge of drv_clk at %0.3f ns",
+                       launch_time, drive_rise));
+    launch_pending = 0;
   end
 
   // ==========================================================================
