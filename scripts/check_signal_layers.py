@@ -43,6 +43,19 @@ def is_above(layer):
     return layer in ROUTING_LAYERS and layer not in allowed
 
 
+def join_gap(boxes):
+    """The space between an I/O cell and its bond pad, where they face."""
+    if len(boxes) != 2:
+        return None
+    first, second = sorted(boxes)
+    if first[2] <= second[0]:
+        return (first[2], max(first[1], second[1]), second[0], min(first[3], second[3]))
+    low, high = sorted(boxes, key=lambda box: box[1])
+    if low[3] <= high[1]:
+        return (max(low[0], high[0]), low[3], min(low[2], high[2]), high[1])
+    return None
+
+
 # ---------------------------------------------------------------- DEF sections
 # Wiring of signal nets is read from NETS and from SPECIALNETS (signal nets
 # there carry no wires today, but any would count). A routing statement names
@@ -52,15 +65,21 @@ layer_word = re.compile(r"\b(?:ROUTED|FIXED|COVER|NEW)\s+(\S+)")
 via_word = re.compile(r"\b(Via\d\w*|TopVia\d\w*)\b")
 component_line = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 port_layer = re.compile(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+connection = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+special_wire = re.compile(r"\b(?:ROUTED|FIXED|COVER|NEW)\s+(\S+)\s+(\d+)[^(]*\(\s*(-?\d+)\s+(-?\d+)"
+                          r"(?:\s+-?\d+)?\s*\)\s*\(\s*(\S+)\s+(\S+?)(?:\s+-?\d+)?\s*\)")
 port_place = re.compile(r"\+\s+(?:FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 
 units = 1000
+joins_above = 0
 section = None
 net = None
 net_is_supply = False
 nets = 0
 statements = 0
 pad_boxes = []
+pad_box_of = {}
+net_pads = []
 pins = []
 pin = None
 faults = {}
@@ -89,6 +108,7 @@ with open(arguments.def_file) as definition:
                     width, height = height, width
                 x, y = int(x) / units, int(y) / units
                 pad_boxes.append((x, y, x + width, y + height))
+                pad_box_of[name] = (x, y, x + width, y + height)
 
         elif section == "PINS":
             if words[0] == "-":
@@ -115,7 +135,34 @@ with open(arguments.def_file) as definition:
                 net_is_supply = True
             if section == "SPECIALNETS" and net in ("VDD", "VSS", "IOVDD", "IOVSS"):
                 net_is_supply = True
+            if words[0] == "-" and section == "SPECIALNETS":
+                net_pads = [instance for instance, _ in connection.findall(line)]
             if net_is_supply:
+                continue
+            if section == "SPECIALNETS":
+                # A signal net's special wiring above the top layer may only
+                # join its I/O cell to its bond pad, inside the two cells.
+                for layer, width, x0, y0, x1, y1 in special_wire.findall(line):
+                    statements += 1
+                    if not is_above(layer):
+                        continue
+                    half = int(width) / 2
+                    x1 = x0 if x1 == "*" else x1
+                    y1 = y0 if y1 == "*" else y1
+                    xs = sorted((int(x0), int(x1)))
+                    ys = sorted((int(y0), int(y1)))
+                    if xs[0] == xs[1]:
+                        xs = [xs[0] - half, xs[1] + half]
+                    else:
+                        ys = [ys[0] - half, ys[1] + half]
+                    box = (xs[0] / units, ys[0] / units, xs[1] / units, ys[1] / units)
+                    joined = [pad_box_of[name] for name in net_pads if name in pad_box_of]
+                    gap = join_gap(joined)
+                    if gap and box[0] >= gap[0] - 0.001 and box[1] >= gap[1] - 0.001 \
+                            and box[2] <= gap[2] + 0.001 and box[3] <= gap[3] + 0.001:
+                        joins_above += 1
+                        continue
+                    faults.setdefault(net, set()).add(f"{layer} special wire outside its pads")
                 continue
             for layer in layer_word.findall(line):
                 statements += 1
@@ -151,6 +198,7 @@ for pin in pins:
             faults.setdefault(pin["name"], set()).add(f"{layer} pin outside every pad")
 
 print(f"{nets} signal nets, {statements} routing statements, layers allowed up to {arguments.top_layer}")
+print(f"{joins_above} special wires above {arguments.top_layer} join an I/O cell to its bond pad")
 print(f"{pins_above} signal pin shapes above {arguments.top_layer}, checked against {len(pad_boxes)} pads and bond pads")
 for name in sorted(faults)[:20]:
     print(f"FAULT {name}: {', '.join(sorted(faults[name]))}")

@@ -80,9 +80,11 @@ pin-list-doc: $(CHECK_DB)
 
 # ---------------------------------------------------------------- signal layers
 # Signal wiring of the final DEF on Metal1 to Metal5, the top metals being
-# the grid's. A signal pin above Metal5 must lie on a pad or bond pad. The
-# negative run moves one Metal5 wire of a signal net to TopMetal1 in a copy
-# of the DEF and must see the check fail.
+# the grid's. A signal pin above Metal5 must lie on a pad or bond pad, and a
+# signal's special wire there must join an I/O cell to its bond pad in the
+# gap between them. The negative runs move one Metal5 wire of a signal net to
+# TopMetal1, and one such join 100 um along the edge, in copies of the DEF,
+# and must see the check fail each time.
 .PHONY: signal-layers signal-layers-negative
 SIGNAL_LAYERS = python3 scripts/check_signal_layers.py --top-layer Metal5 \
                 --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
@@ -94,5 +96,11 @@ signal-layers-negative: $(CHECK_LAYOUT)/6_final.def
 	mkdir -p $(CHECKS)
 	awk '/^NETS / { nets = 1 } nets && !moved && / NEW Metal5 / { sub(/ NEW Metal5 /, " NEW TopMetal1 "); moved = 1 } \
 	    { print } END { if (!moved) exit 1 }' $< > $(CHECKS)/moved_wire.def
+	! $(SIGNAL_LAYERS) $(CHECKS)/moved_wire.def
+	awk '/^    - / { net = $$2 } \
+	    !moved && net !~ /^(VDD|VSS|IOVDD|IOVSS)$$/ && /TopMetal1 [0-9]+ \+ SHAPE IOWIRE/ { \
+	    match($$0, /\( -?[0-9]+ -?[0-9]+ \) \( -?[0-9]+ -?[0-9]+ \)/); split(substr($$0, RSTART, RLENGTH), p, " "); \
+	    $$0 = substr($$0, 1, RSTART - 1) "( " p[2] " " p[3] + 100000 " ) ( " p[6] " " p[7] + 100000 " )" substr($$0, RSTART + RLENGTH); \
+	    moved = 1 } { print } END { if (!moved) exit 1 }' $< > $(CHECKS)/moved_wire.def
 	! $(SIGNAL_LAYERS) $(CHECKS)/moved_wire.def
 	rm $(CHECKS)/moved_wire.def
