@@ -104,7 +104,8 @@ include tests/netlist.mk
 .PHONY: clock-report test-timing
 
 # Insertion, skew and hold buffers of the final layout, and the slack of
-# every link between stagger groups in the test modes of the routed one.
+# every link between stagger groups in the test modes, with the final
+# layout's extracted parasitics.
 clock-report:
 	$(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
 	    CLOCK_DB=$(abspath $(LAYOUTS))/eco/6_final.odb RUN_LOG_NAME_STEM=clock_report
@@ -113,7 +114,8 @@ test-timing:
 	for mode in shift capture; do \
 	    for corner in fast slow; do \
 	        $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_test_timing.tcl PROJECT_DIR=$(CURDIR) \
-	            CHECK_DB=$(abspath $(RESULTS))/5_route.odb CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	            CHECK_DB=$(abspath $(LAYOUTS))/eco/6_final.odb CHECK_SPEF=$(abspath $(LAYOUTS))/eco/6_final.spef \
+	            CHECK_MODE=$$mode CHECK_CORNER=$$corner \
 	            RUN_LOG_NAME_STEM=test_timing_$${mode}_$$corner || exit 1; \
 	    done; \
 	done

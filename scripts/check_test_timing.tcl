@@ -17,7 +17,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # ---------------------------------------------------------------- parasitics
 set_propagated_clock [all_clocks]
-if {[string match 5_* [file tail $::env(CHECK_DB)]]} {
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    read_spef $::env(CHECK_SPEF)
+} elseif {[string match 5_* [file tail $::env(CHECK_DB)]]} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
@@ -51,7 +53,12 @@ if {$mode eq "func"} {
 # ---------------------------------------------------------------- links between groups
 # Each link from one group into another gets the stagger as margin in shift,
 # and its slack is listed from the stitch's chain list.
+# The stitch writes the chain list beside the base layout, which the ECO
+# variant leaves as it is.
 set listing [file join [file dirname $::env(CHECK_DB)] scan_chains.tsv]
+if {![file exists $listing]} {
+    set listing [file join [file dirname [file dirname $::env(CHECK_DB)]] base scan_chains.tsv]
+}
 if {$mode eq "shift"} {
     set channel [open $listing]
     set previous ""
