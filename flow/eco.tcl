@@ -99,6 +99,20 @@ if {$scan_hold < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 }
 
+# In the test modes rst_n reaches every reset pin through the synchronizers'
+# bypass, and the test modes hold that path within one core period. The
+# functional constraints cut the bypass, so it is opened here for the setup
+# repair, with the same bound on rst_n.
+unset_case_analysis [get_ports test_mode]
+set reset_bypass [get_cells u_core?u_test_clock?*_reset?u_cell]
+unset_disable_timing -from A1 -to X $reset_bypass
+unset_disable_timing -from S -to X $reset_bypass
+set reset_setup [worst_slack -max]
+puts [format "ECO: setup %.3f ns with the test-mode reset paths" $reset_setup]
+if {$reset_setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
+}
+
 # Hold buffers and the cells resized for them can take setup slack on the
 # paths that they share with setup-critical ends, so setup is judged again.
 set setup_after_hold [worst_slack -max]
