@@ -1,0 +1,339 @@
+.. ============================================================================
+.. integration.rst : board and tester use of the packaged part
+.. ============================================================================
+
+=============================
+Narmada-ANC integration notes
+=============================
+
+Narmada-ANC is a packaged part in IHP SG13G2 with 66 pads on a die of
+4,000.00 x 2,977.28 um. The core runs from a 1.2 V supply at 115 MHz, and
+every signal pin is a 3.3 V I/O cell. Samples enter on a source-synchronous
+sample port clocked by the board (``smp_clk``), and speaker words leave on a
+drive port with its own forwarded clock (``drv_clk``). The same port pins
+carry the eight scan chains in test mode. Packet formats and registers are
+given in the interface description (*Narmada-ANC interface*), and behaviour in
+the specification (*Narmada-ANC order-cancellation controller*). Every
+measured figure is collected in section 7, with the run that produced it.
+
+1 Pads and supplies
+===================
+
+1.1 Supplies
+------------
+
+The part has two supply pairs, listed below.
+
+=========  =======  =====  ===========================================  ==============================
+Supply     Voltage  Pads   Edges                                        Feeds
+=========  =======  =====  ===========================================  ==============================
+VDD        1.2 V    6      north 2, east 2, west 2                      core logic and SRAM macros
+VSS        0 V      6      north 2, east 2, west 2                      core logic and SRAM macros
+IOVDD      3.3 V    4      south 3, north 1                             I/O cells
+IOVSS      0 V      4      south 3, north 1                             I/O cells
+=========  =======  =====  ===========================================  ==============================
+
+The core supply pads of the east and west edges sit in the southern half of
+those edges, next to the south band of logic.
+
+1.2 Pad order
+-------------
+
+The south edge keeps the pad order of the previous part, so that its board
+can be reused. Its pads are abutted at 80 um, and pad *n* counted from the
+west has its centre at x = 280 + 80 *n* um (``drv_clk``, pad 31, at
+2,760 um). The table gives the south edge from west to east.
+
+=========  ===================================  ==============================
+Pads       Pin                                  Use in test mode
+=========  ===================================  ==============================
+1          IOVDD
+2          IOVSS
+3 to 10    ``smp_data[15]`` to ``smp_data[8]``  held
+11         ``smp_clk``                          not used
+12         ``smp_valid``                        held
+13 to 20   ``smp_data[7]`` to ``smp_data[0]``   scan inputs of chains 7 to 0
+21         IOVDD
+22         IOVSS
+23 to 30   ``drv_data[0]`` to ``drv_data[7]``   scan outputs of chains 0 to 7
+31         ``drv_clk``                          reference clock of the tester
+32         ``drv_valid``                        masked
+33 to 40   ``drv_data[8]`` to ``drv_data[15]``  masked
+41         IOVSS
+42         IOVDD
+=========  ===================================  ==============================
+
+The other edges are listed below, the north edge from west to east and the
+east and west edges from south to north.
+
+=====  ==================================================================================
+Edge   Pads in order
+=====  ==================================================================================
+north  VDD, VSS, IOVDD, ``clk``, IOVSS, VSS, VDD
+east   VDD, VSS, VDD, VSS, ``bist_fail``, ``bist_done``, ``sts_alarm``, ``sts_lock``
+west   VSS, VDD, VSS, VDD, ``bist_start``, ``scan_en``, ``test_mode``, ``tach``, ``rst_n``
+=====  ==================================================================================
+
+1.3 Board loading
+-----------------
+
+Outputs use the kit's 16 mA output cell. Timing is closed with the board
+conditions below, and a board that loads a pin more heavily or drives it more
+slowly must be checked against them.
+
+=========================  ==========
+Condition                  Value
+=========================  ==========
+load on every output pad   2 pF
+input transition           1.0 ns
+=========================  ==========
+
+2 Power-up and reset
+====================
+
+``rst_n`` is held low while the supplies come up and until ``clk`` and
+``smp_clk`` run. It asserts every reset asynchronously, and each domain then
+leaves reset on its own clock through a two-flop reset synchronizer. The
+domains can also be reset one at a time through the ``CTRL`` register. The
+minimum length of each reset is given below.
+
+===========================  ==============================================  ======================
+Reset                        Clears                                          Minimum length
+===========================  ==============================================  ======================
+``rst_n`` pin                everything                                      200 ns, with ``clk``
+                                                                             and ``smp_clk`` running
+sample domain                sample port, FIFO, the parser's burst state     32 core cycles
+(``CTRL.rst_smp``)
+core pipeline                angle tracking to synthesis, flags, banks       32 core cycles
+(``CTRL.rst_core``)
+drive domain                 drive port framing                              32 core cycles
+(``CTRL.rst_drv``)                                                           (8 drive cycles)
+===========================  ==============================================  ======================
+
+The soft resets stretch themselves to their length, so a single register
+write is enough. While ``rst_n`` is low, ``drv_clk`` is held low and
+``drv_valid`` is low. The first rising edge of ``drv_clk`` comes within eight
+core cycles after ``rst_n`` rises. After every reset the core clears its
+error and amplitude memories, and no COMMIT packet takes effect until that
+clear has ended.
+
+3 Clocks
+========
+
+3.1 Clock pins
+--------------
+
+The part has two input clocks and one forwarded clock. The table gives their
+periods in each mode.
+
+=============  =====  ==========================  ==========================
+Clock          Dir    Functional and BIST         Shift and capture
+=============  =====  ==========================  ==========================
+``clk``        in     8.695 ns (115 MHz)          10 ns (100 MHz)
+``smp_clk``    in     40 ns minimum (25 MHz)      not used
+``drv_clk``    out    34.78 ns (``clk`` / 4)      40 ns (``clk`` / 4)
+=============  =====  ==========================  ==========================
+
+``smp_clk`` is asynchronous to ``clk``. Its words reach the core through an
+asynchronous FIFO, so the board needs no phase relation between the two.
+
+``drv_clk`` is divided from ``clk`` with a 50 % duty cycle, high for two
+core periods and low for two (17.39 ns each at 115 MHz, 20 ns in the test modes). Its rising edge
+comes from the same core clock edge as the clock of the drive domain's
+registers, so the drive port is source-synchronous to it. In the test modes it
+rises with stagger group 0. It is held low in reset.
+
+3.2 Sample port timing
+----------------------
+
+The sample port is sampled on the rising edge of ``smp_clk`` at the pins. The
+board must change ``smp_data`` and ``smp_valid`` only inside the window below.
+
+=======================================  =========
+Requirement at the pins                  Value
+=======================================  =========
+earliest change after ``smp_clk`` rises  2 ns
+latest change after ``smp_clk`` rises    18 ns
+=======================================  =========
+
+At the 40 ns period this leaves 22 ns of setup and 2 ns of hold to the board.
+
+3.3 Drive port timing
+---------------------
+
+``drv_data``, ``drv_valid``, ``sts_lock``, ``sts_alarm``, ``bist_done`` and
+``bist_fail`` are launched on the rising edge of ``drv_clk`` and are timed
+against its rising edge at the ``drv_clk`` pad. The receiver captures them on
+the next rising edge. The figures below hold in the functional and BIST
+modes.
+
+==================================================  ==========
+Parameter at the pins                               Value
+==================================================  ==========
+output valid before the next ``drv_clk`` rise       14 ns
+output held after the ``drv_clk`` rise              0 ns
+latest output change after the ``drv_clk`` rise     20.78 ns
+==================================================  ==========
+
+Because the hold margin at the pins is 0 ns, the ``drv_clk`` trace must not
+arrive at the receiver later than the data traces. The receiver's setup and
+the board's skew must fit within the 14 ns.
+
+4 Mode entry
+============
+
+The mode is set by ``test_mode`` and ``scan_en`` as below.
+
+=========  =============  ===========  ==============================================
+Mode       ``test_mode``  ``scan_en``  Use
+=========  =============  ===========  ==============================================
+func       0              0            normal operation
+bist       0              0            memory BIST, started by ``bist_start``
+shift      1              1            scan shift, groups staggered by 10 ns
+capture    1              0            scan capture, all groups on one edge
+=========  =============  ===========  ==============================================
+
+On the board both test pins are tied low. ``test_mode`` is static and is set
+before ``rst_n`` is released. In the test modes every domain reset follows
+``rst_n`` directly, so the tester moves ``rst_n`` only with the clocks
+stopped.
+
+``scan_en`` is registered on the core clock and is sampled on the edge of
+stagger group 2, 20 ns after a rising edge of ``drv_clk``. A change that has
+settled by then takes effect at the end of that 40 ns round. The next round
+has no pulses, and the new mode starts at the second ``drv_clk`` rising edge
+after the change. The tester therefore changes ``scan_en`` with the scan
+inputs, 10 ns after a rising edge of ``drv_clk``. Held low for two ``drv_clk``
+periods between shift rounds, it gives exactly one capture pulse.
+
+``tach`` and ``bist_start`` pass a two-flop synchronizer on the core clock.
+Each high and each low level must last at least two core periods (17.4 ns)
+to be seen.
+
+5 Memory BIST
+=============
+
+A rising edge on ``bist_start`` in the functional mode starts a run. The
+controller first waits until every unit is idle, so a solve in progress is
+abandoned without a bank swap. Each of the twelve SRAM macros then runs
+March C- through its BIST port. A run takes about 5,200 core cycles (about
+45 us at 115 MHz).
+
+========================  ==============================================================
+Pin or behaviour          During and after a run
+========================  ==============================================================
+``bist_done``             rises when the run ends, held until the next run or reset
+``bist_fail``             high if any macro read back a wrong word, valid when
+                          ``bist_done`` rises, held until the next run or reset
+status packet, word 0     bit 4 shows the run in progress, bits 2 and 3 the pins above
+sample port               every packet is dropped during the run
+drive port                no frame is sent during the run
+after the run             the memories are cleared and every order is unloaded, so the
+                          host reloads matrices and factors and sends COMMIT again
+========================  ==============================================================
+
+6 Scan test
+===========
+
+6.1 Chains
+----------
+
+Eight chains enter on ``smp_data[7:0]`` and leave on ``drv_data[7:0]``. The
+flops are split into four stagger groups, and chains ``2g`` and ``2g+1``
+belong to group *g*. Group 3 holds more flops than two chains, so every chain
+begins with a segment of group 3 flops and ends in its own group. A chain only
+passes from a later-shifting group into an earlier one. The chain lengths are
+given in section 7.
+
+6.2 Shift timing
+----------------
+
+In shift every group clock pulses once in each 40 ns round, group *g* at
+10 *g* ns after the rising edge of ``drv_clk``. In capture all four groups
+pulse together with group 0. The tester drives and strobes each scan pin on
+the edge of the group that owns the flop at that pin, as below. Times are
+from the ``drv_clk`` rising edge that starts the round, so 40 ns and 50 ns
+fall at and after the next rising edge.
+
+=====  ===================  ===================  ============  ==============
+Chain  Scan input           Scan output          Output group  Strobe time
+=====  ===================  ===================  ============  ==============
+0      ``smp_data[0]``      ``drv_data[0]``      0             20 ns
+1      ``smp_data[1]``      ``drv_data[1]``      0             20 ns
+2      ``smp_data[2]``      ``drv_data[2]``      1             30 ns
+3      ``smp_data[3]``      ``drv_data[3]``      1             30 ns
+4      ``smp_data[4]``      ``drv_data[4]``      2             40 ns
+5      ``smp_data[5]``      ``drv_data[5]``      2             40 ns
+6      ``smp_data[6]``      ``drv_data[6]``      3             50 ns
+7      ``smp_data[7]``      ``drv_data[7]``      3             50 ns
+=====  ===================  ===================  ============  ==============
+
+Every chain begins in group 3, so all scan inputs change together, 20 ns
+after the edge of group 3. That is 10 ns after each ``drv_clk`` rising edge.
+The budgets behind these times are listed below.
+
+===========================================  =========
+Budget                                       Value
+===========================================  =========
+shift round (``drv_clk`` period)             40 ns
+scan input, pad to first flop                20 ns
+scan output, group edge to valid at the pad  20 ns
+scan output, held after its next group edge  0 ns
+===========================================  =========
+
+The tester holds ``smp_data[15:8]`` and ``smp_valid`` steady in the test
+modes, and masks every other output. ``smp_clk`` is not used.
+
+7 Measured figures
+==================
+
+The figures below are those of the routed, filled chip. They will be replaced
+by those of the final run.
+
+==================================================  ===============================================================  =====
+Figure                                              Value                                                            Run
+==================================================  ===============================================================  =====
+setup slack, worst of every mode and corner         +0.023 ns                                                        r10
+hold slack, worst of every mode and corner          +0.087 ns                                                        r10
+scan chains                                         8 chains of 2,131 or 2,132 flops                                 r10
+shift rounds for one load of the longest chain      2,132 (85.3 us at 40 ns)                                         r10
+power, functional workload, typical corner          92.8 mW without the I/O cells' own, 96.1 mW with them            r10
+power, scan shift with random fill, typical corner  78.8 mW, including 9.68 mW in the I/O cells                      r10
+static IR drop, functional workload                 VDD 4.14 mV, VSS 3.53 mV                                         r10
+static IR drop, scan shift with random fill         VDD 3.02 mV, VSS 2.39 mV                                         r10
+memory BIST on the netlist                          clean run passes, a stuck bit in each of the 12 macros is found  r10
+outputs after reset on the netlist                  none unknown                                                     r10
+==================================================  ===============================================================  =====
+
+The IR drop limit is 19.2 mV at each load, and the maps and worst locations
+are given in the IR results (*Narmada-ANC static IR drop results*). Run r10
+was made with a drive clock that was high for half a core period in each
+cycle, so its figures do not yet cover the 50 % ``drv_clk`` of section 3.
+
+8 Items not signed off
+======================
+
+The sign-off command has not passed the items below on run r10. The first
+is a limit of the command, which counts wiring that the design allows.
+
+=======================  ===========================================  ==========================================
+Item                     Figure (run r10)                             Cause and state
+=======================  ===========================================  ==========================================
+routing top layer        46 nets above Metal5                         The joins of the 46 signal pads to their
+                                                                      bond pads on TopMetal2 are counted as
+                                                                      signal wiring. The project's own check
+                                                                      finds no signal wire above Metal5.
+DRC, pad exit length     844 recommended-rule markers (Pad.fR_M2      Router wires leave the I/O cells' pins
+                         484, Pad.fR_TM2 96, Pad.fR_TM1, M3, M4, M5   and turn within 7 um. Straight exits
+                         66 each)                                     are to be drawn.
+DRC, TopMetal2 slits     2 Slt.c.TM2 markers                          The two north VDD pad joins are 65 um
+                                                                      wide, over the 30 um allowed without
+                                                                      slits, and are to be split into strips.
+global-route overflow    1 track on one Metal5 gcell edge             The edge lies over the inner east macro
+                                                                      column. Detailed routing left no marker.
+cell count               98,309 cells against about 32,000 planned    The sign-off size check passes on logic
+                                                                      cells.
+=======================  ===========================================  ==========================================
+
+One part of the DRC deck (extra0) had not ended when run r10 was stopped, so
+the DRC check gave no verdict and that part's markers are not counted.
