@@ -72,14 +72,14 @@ over ``u_tm2`` run free across the whole macro (86 %). The congestion report
 of the reproduced r10 puts the overflow elsewhere, one track each on three
 gcell edges:
 
-=========================  ===========  ========  =====  =====================
-Gcell (um)                 Direction    Capacity  Usage  Place
-=========================  ===========  ========  =====  =====================
-2786 to 2794, 1858 to 1865 horizontal   19        20     centre, beside a
-                                                         TopMetal1 strap
-3298 to 3305, 1692 to 1699 vertical     18        19     east flank channel
-3276 to 3283, 1742 to 1750 vertical     18        19     east flank channel
-=========================  ===========  ========  =====  =====================
+============================  ==========  ========  =====  ====================
+Gcell (um)                    Direction   Capacity  Usage  Place
+============================  ==========  ========  =====  ====================
+2786 to 2794, 1858 to 1865    horizontal  19        20     centre, beside a
+                                                           TopMetal1 strap
+3298 to 3305, 1692 to 1699    vertical    18        19     east flank channel
+3276 to 3283, 1742 to 1750    vertical    18        19     east flank channel
+============================  ==========  ========  =====  ====================
 
 The nets on them are the ``u_tm*`` read buses leaving their capture
 registers, scan links and a few solver nets. The channel is not crowded with
