@@ -114,3 +114,21 @@ means the figure was not produced at that stage.
      - 1
      - 0 router; 846 deck markers
      - 2.03
+   * - r11
+     - frozen outline; ECO setup margin 0.3; three global-route overflow probes
+     - global route; ECO on the r10 netlist
+     - +0.21 (flow, after fill)
+     - 0
+     - --
+     - 1, 2, 12, 2
+     - --
+     - --
+   * - r12
+     - 50 % drive clock, bond pads 8 um off the I/O cells, test-mode reset ECO
+     - GDS; sign-off checks alone
+     - +0.12 (flow); +0.109 (sign-off slack)
+     - 0
+     - +0.11 (flow); +0.085 (sign-off slack)
+     - 3
+     - 0 router; 0 deck markers with the extra rules
+     - 2.03 (from utilization)

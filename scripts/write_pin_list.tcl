@@ -11,15 +11,18 @@ proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc touches {box other} {
-    return [expr {[$box xMin] <= [$other xMax] && [$box xMax] >= [$other xMin] &&
-                  [$box yMin] <= [$other yMax] && [$box yMax] >= [$other yMin]}]
+proc touches {box other reach} {
+    return [expr {[$box xMin] <= [$other xMax] + $reach && [$box xMax] >= [$other xMin] - $reach &&
+                  [$box yMin] <= [$other yMax] + $reach && [$box yMax] >= [$other yMin] - $reach}]
 }
 
 # ---------------------------------------------------------------- bond pads
-# Each bond pad abuts its I/O cell on the die edge side and names the port
-# or supply that it joins.
+# Each bond pad stands 8 um off its I/O cell on the die edge side, joined
+# by straps, and names the port or supply that it joins. A pad takes the
+# nearest bond pad within 10 um of it, since the south edge's neighbours
+# stand as close at the sides.
 set bond_pads {}
+set reach [expr {round(10.0 * $dbu)}]
 foreach inst [$block getInsts] {
     if {![string match COVER* [[$inst getMaster] getType]]} {
         continue
@@ -48,15 +51,22 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set over {}
     foreach pad $bond_pads {
-        if {[touches [lindex $pad 0] $box]} {
+        if {[touches [lindex $pad 0] $box $reach]} {
             lappend over $pad
         }
     }
-    if {[llength $over] != 1} {
-        error "pad [$inst getName] abuts [llength $over] bond pads"
+    if {[llength $over] == 0} {
+        error "pad [$inst getName] has no bond pad within 10 um"
     }
-    lassign [lindex $over 0] bond_pad name
     lassign [centre $box] x y
+    set nearest [lsort -real -index 0 [lmap pad $over {
+        lassign [centre [lindex $pad 0]] u v
+        list [expr {hypot($u - $x, $v - $y)}] {*}$pad
+    }]]
+    lassign [lindex $nearest 0] distance bond_pad name
+    if {[llength $nearest] > 1 && [lindex $nearest 1 0] == $distance} {
+        error "pad [$inst getName] lies as near to two bond pads"
+    }
     set edge [lindex [lsort -real -stride 2 -index 1 [list \
         west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
         south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]] 0]
