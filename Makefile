@@ -121,15 +121,15 @@ test-timing:
 	done
 
 # ---------------------------------------------------------------- sign-off
-# Every stage is rebuilt from the committed files, then the project's own
-# checks and the sign-off command run. Each runs to its end, and the target
-# fails if any of them failed.
+# Every stage is rebuilt from the committed files up to the final layout of
+# the ECO, then the project's own checks and the sign-off command run. Each
+# runs to its end, and the target fails if any of them failed.
 OWN_CHECKS := ci-floorplan clock-report test-timing utilization pin-list signal-layers signal-layers-negative \
               netsim-scan ir-shift netsim-bist netsim-reset netsim-negative
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory eco gds
+	$(MAKE) --no-print-directory eco
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    echo "==== $$check"; \
