@@ -287,53 +287,49 @@ modes, and masks every other output. ``smp_clk`` is not used.
 7 Measured figures
 ==================
 
-The figures below are those of the routed, filled chip. They will be replaced
-by those of the final run.
+The figures below are those of the final layout, routed, filled and sealed,
+from run r13 (``make signoff`` from an emptied build folder at commit
+f8f1c29).
 
 ==================================================  ===============================================================  =====
 Figure                                              Value                                                            Run
 ==================================================  ===============================================================  =====
-setup slack, worst of every mode and corner         +0.023 ns                                                        r10
-hold slack, worst of every mode and corner          +0.087 ns                                                        r10
-scan chains                                         8 chains of 2,131 or 2,132 flops                                 r10
-shift rounds for one load of the longest chain      2,132 (85.3 us at 40 ns)                                         r10
-power, functional workload, typical corner          92.8 mW without the I/O cells' own, 96.1 mW with them            r10
-power, scan shift with random fill, typical corner  78.8 mW, including 9.68 mW in the I/O cells                      r10
-static IR drop, functional workload                 VDD 4.14 mV, VSS 3.53 mV                                         r10
-static IR drop, scan shift with random fill         VDD 3.02 mV, VSS 2.39 mV                                         r10
-memory BIST on the netlist                          clean run passes, a stuck bit in each of the 12 macros is found  r10
-outputs after reset on the netlist                  none unknown                                                     r10
+setup slack, worst of every mode and corner         +0.109 ns                                                        r13
+hold slack, worst of every mode and corner          +0.085 ns                                                        r13
+scan chains                                         8 chains of 2,131 or 2,132 flops                                 r13
+shift rounds for one load of the longest chain      2,132 (85.3 us at 40 ns)                                         r13
+power, functional workload, typical corner          92.7 mW without the I/O cells' own, 96.1 mW with them            r13
+power, scan shift with random fill, typical corner  78.2 mW, including 9.11 mW in the I/O cells                      r13
+static IR drop, functional workload                 VDD 4.04 mV, VSS 3.58 mV                                         r13
+static IR drop, scan shift with random fill         VDD 2.90 mV, VSS 2.38 mV                                         r13
+memory BIST on the netlist                          clean run passes, a stuck bit in each of the 12 macros is found  r13
+outputs after reset on the netlist                  none unknown                                                     r13
 ==================================================  ===============================================================  =====
 
 The IR drop limit is 19.2 mV at each load, and the maps and worst locations
-are given in the IR results (*Narmada-ANC static IR drop results*). Run r10
-was made with a drive clock that was high for half a core period in each
-cycle, so its figures do not yet cover the 50 % ``drv_clk`` of section 3.
+are given in the IR results (*Narmada-ANC static IR drop results*). The
+netlist simulations are zero-delay; their run record gives what each drove
+and checked.
 
 8 Items not signed off
 ======================
 
-The sign-off command has not passed the items below on run r10. The first
-is a limit of the command, which counts wiring that the design allows.
+Run r13 ended in SIGNOFF OPEN. The two items below are open, and neither
+changes what a board or a tester sees.
 
 =======================  ===========================================  ==========================================
-Item                     Figure (run r10)                             Cause and state
+Item                     Figure (run r13)                             Cause and state
 =======================  ===========================================  ==========================================
-routing top layer        46 nets above Metal5                         The joins of the 46 signal pads to their
-                                                                      bond pads on TopMetal2 are counted as
-                                                                      signal wiring. The project's own check
-                                                                      finds no signal wire above Metal5.
-DRC, pad exit length     844 recommended-rule markers (Pad.fR_M2      Router wires leave the I/O cells' pins
-                         484, Pad.fR_TM2 96, Pad.fR_TM1, M3, M4, M5   and turn within 7 um. Straight exits
-                         66 each)                                     are to be drawn.
-DRC, TopMetal2 slits     2 Slt.c.TM2 markers                          The two north VDD pad joins are 65 um
-                                                                      wide, over the 30 um allowed without
-                                                                      slits, and are to be split into strips.
-global-route overflow    1 track on one Metal5 gcell edge             The edge lies over the inner east macro
-                                                                      column. Detailed routing left no marker.
-cell count               98,309 cells against about 32,000 planned    The sign-off size check passes on logic
-                                                                      cells.
+routing top layer        46 nets above Metal5                         The check counts the bond pads' own pin
+                                                                      shapes on TopMetal2 and their joins to
+                                                                      the I/O cells as signal wiring. The
+                                                                      project's own check finds no other signal
+                                                                      shape above Metal5.
+global-route overflow    3 tracks on 3 gcell edges                    An estimate against the adjusted capacity
+                                                                      in the east flank channel, with free
+                                                                      tracks. Detailed routing left no marker.
 =======================  ===========================================  ==========================================
 
-One part of the DRC deck (extra0) had not ended when run r10 was stopped, so
-the DRC check gave no verdict and that part's markers are not counted.
+DRC and LVS of the final GDS are clean in run r13. The kit's extra DRC rules
+ran complete on the layout before the last ECO (run r12) with no marker, and
+are left out of routine runs.

@@ -132,3 +132,12 @@ means the figure was not produced at that stage.
      - 3
      - 0 router; 0 deck markers with the extra rules
      - 2.03 (from utilization)
+   * - r13
+     - none; ``make signoff`` from an emptied build folder
+     - GDS; whole sign-off, SIGNOFF OPEN
+     - +0.12 (flow); +0.109 (sign-off)
+     - 0
+     - +0.11 (flow); +0.085 (sign-off)
+     - 3
+     - 0 router; 0 deck markers; LVS clean
+     - 2.03
