@@ -2,9 +2,9 @@
 .. r13-netlist-simulations.rst : scan, BIST and reset runs on the final netlist
 .. ============================================================================
 
-=================================================
+===========================================
 r13 Netlist simulations of the final layout
-=================================================
+===========================================
 
 1 Run
 =====
@@ -26,9 +26,9 @@ Each run drives only the chip's pins, and reads inside the chip only the Q
 pin of each scan flop and the pins of the twelve macros. The table gives
 what each run drove and checked, and its result in r13.
 
-=====================  ==============================================  ====================================  ========
+===================================================================================================================
 Run                    Driven                                          Checked                               Result
-=====================  ==============================================  ====================================  ========
+===================================================================================================================
 ``netsim-scan``        ``test_mode`` 1, ``scan_en`` 1, pad clock at    each chain's length at its scan       pass
                        100 MHz, random fill on ``smp_data[7:0]`` for   output ``drv_data[0..7]``; every flop
                        2,174 rounds of 40 ns                           peeked at every group edge in rounds
@@ -69,9 +69,9 @@ from 89,480 to 99,485 ns, which the shift IR drop check (``ir-shift``) read.
 ``netsim-negative`` breaks a copy of the netlist or the bench, and each run
 must fail with its own finding. All five failed as expected in r13.
 
-==============================  =============================================  ===========
+=====================================================================================
 Break                           Expected finding                               Result
-==============================  =============================================  ===========
+=====================================================================================
 chain 3 link skips a flop       chain 3 length differs from the list           failed
 chain 6 flops 200, 201 swapped  chain 6 position holds another position        failed
 stuck bit in the clean run      run without fault: ``bist_fail`` 1             failed

@@ -141,3 +141,12 @@ means the figure was not produced at that stage.
      - 3
      - 0 router; 0 deck markers; LVS clean
      - 2.03
+   * - r14
+     - none; release 1.0, ``make signoff`` from an emptied build folder
+     - GDS; whole sign-off with the release bars, SIGNOFF FAIL
+     - +0.12 (flow); +0.109 (sign-off)
+     - 0
+     - +0.11 (flow); +0.085 (sign-off)
+     - 3
+     - 0 router; 0 deck markers; LVS clean
+     - 2.03
