@@ -2,9 +2,9 @@
 .. r11-closure-probes.rst : extraction gap and global-route overflow probes
 .. ============================================================================
 
-==================================================
+===================================================
 r11 Extraction gap and global-route overflow probes
-==================================================
+===================================================
 
 1 Runs
 ======

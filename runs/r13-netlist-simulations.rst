@@ -2,9 +2,9 @@
 .. r13-netlist-simulations.rst : scan, BIST and reset runs on the final netlist
 .. ============================================================================
 
-===========================================
+=================================================
 r13 Netlist simulations of the final layout
-===========================================
+=================================================
 
 1 Run
 =====
@@ -26,23 +26,23 @@ Each run drives only the chip's pins, and reads inside the chip only the Q
 pin of each scan flop and the pins of the twelve macros. The table gives
 what each run drove and checked, and its result in r13.
 
-===================================================================================================================
-Run                    Driven                                          Checked                               Result
-===================================================================================================================
-``netsim-scan``        ``test_mode`` 1, ``scan_en`` 1, pad clock at    each chain's length at its scan       pass
+=====================  ==============================================  ======================================  ========
+Run                    Driven                                          Checked                                 Result
+=====================  ==============================================  ======================================  ========
+``netsim-scan``        ``test_mode`` 1, ``scan_en`` 1, pad clock at    each chain's length at its scan         pass
                        100 MHz, random fill on ``smp_data[7:0]`` for   output ``drv_data[0..7]``; every flop
                        2,174 rounds of 40 ns                           peeked at every group edge in rounds
                                                                        2,140 to 2,171: in chain order, at
                                                                        its own group's edge, and seen to
                                                                        shift
-``netsim-bist``        ``rst_n``, then ``bist_start`` in functional    ``bist_done`` and ``bist_fail``; the  pass
+``netsim-bist``        ``rst_n``, then ``bist_start`` in functional    ``bist_done`` and ``bist_fail``; the    pass
                        mode at 115 MHz, 14 BIST runs: clean, a stuck   writes and reads of each macro's BIST
                        read bit in each of the 12 macros in turn,      port; no unknown on its controls
                        clean again
-``netsim-reset``       ``rst_n`` low for 200 ns from an unknown        every output known at each of 4,617   pass
+``netsim-reset``       ``rst_n`` low for 200 ns from an unknown        every output known at each of 4,617     pass
                        start, then 40,000 ns of running, netlist and   samples; ``drv_clk`` still while
                        RTL                                             ``rst_n`` is low and running after it
-=====================  ==============================================  ====================================  ========
+=====================  ==============================================  ======================================  ========
 
 The lines below are taken from the logs::
 
@@ -69,9 +69,9 @@ from 89,480 to 99,485 ns, which the shift IR drop check (``ir-shift``) read.
 ``netsim-negative`` breaks a copy of the netlist or the bench, and each run
 must fail with its own finding. All five failed as expected in r13.
 
-=====================================================================================
+==============================  =============================================  ===========
 Break                           Expected finding                               Result
-=====================================================================================
+==============================  =============================================  ===========
 chain 3 link skips a flop       chain 3 length differs from the list           failed
 chain 6 flops 200, 201 swapped  chain 6 position holds another position        failed
 stuck bit in the clean run      run without fault: ``bist_fail`` 1             failed

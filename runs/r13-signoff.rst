@@ -46,9 +46,9 @@ the east edge). Every own check of ``make signoff`` passed.
 The figures below are the ones the command recorded in ``signoff.csv`` and
 the ones its checks printed.
 
-====================================
+===============================  =========================================
 Figure                           r13
-====================================
+===============================  =========================================
 setup slack, worst               +0.109 ns
 hold slack, worst                +0.085 ns
 cells after synthesis            98,270 (93,409 without buffers and ties)
