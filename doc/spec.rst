@@ -531,17 +531,28 @@ split.
 9.3 Stagger groups
 ------------------
 
-Registers are assigned to groups as below; the counts are balanced at
-synthesis and recorded in the run records.
+Registers are assigned to groups as below, so that each group holds a
+quarter of the scan flops within 5 %. A working vector word is word
+``16k + j`` for element *j* of order *k*, and the word ranges split the
+vectors where whole units cannot balance the groups. The sample domain
+stays in group 0 and the drive domain in group 3.
 
-=====  =============================================================================
-Group  Registers
-=====  =============================================================================
-0      sample domain, FIFO read side, ``pkt_parse``, ``cfg_regs``, working vectors of orders 0 and 1
-1      ``angle_track``, ``resampler``, ``angle_buf``, working vectors of orders 2 and 3
-2      ``order_extract``, ``mbist``, working vectors of orders 4 and 5
-3      solver lanes and sequencer, ``order_synth``, drive domain, working vectors of orders 6 and 7
-=====  =============================================================================
+=====  ====================================================================  ==========
+Group  Registers                                                             Scan flops
+=====  ====================================================================  ==========
+0      sample domain, FIFO read side, ``pkt_parse``, ``cfg_regs``,           4,247
+       vector words 0 to 68
+1      ``angle_track``, ``resampler``, ``angle_buf``, ``order_synth``,       4,245
+       vector words 69 to 80
+2      ``order_extract``, ``mbist``, solver lane 0, vector words 81 to 109   4,243
+3      solver control and sequencer, amplitude update, lanes 1 and up,       4,316
+       drive domain, vector words 110 to 127
+=====  ====================================================================  ==========
+
+The counts are those of the synthesized netlist at two lanes, 17,051 scan
+flops in all, and the floorplan check holds every group within 5 % of a
+quarter. The table is ``lane_group`` and ``vector_group`` in
+``solver_pkg`` and the clock of each unit in ``narmada_core``.
 
 The registers of ``test_clock`` run on ``clk`` and are not scanned.
 
@@ -550,8 +561,9 @@ The registers of ``test_clock`` run on ``clk`` and are not scanned.
 
 Eight chains enter on ``smp_data[7:0]`` and leave on ``drv_data[7:0]``.
 Chains ``2g`` and ``2g+1`` belong to group *g*, and their lengths differ by at
-most one flop. Group 3 holds more flops than two chains, so every chain begins
-with a segment of group 3 flops and ends in its own group. A chain runs on
+most one flop. Every chain begins with a short segment of group 3 flops, on
+whose clock the scan inputs are timed, and holds its own group's flops after
+it (2,121 to 2,124 of its 2,131 or 2,132 flops in groups 0 to 2). A chain runs on
 into another group only from a later-shifting group into an earlier one,
 which gives that link at least 10 ns of hold margin. No chain ends on a
 synchronizer's first stage. The tester drives scan input ``smp_data[c]`` 20 ns

@@ -409,7 +409,7 @@ module narmada_core #(
     );
 
     // ========================================================================
-    // Solver and synthesis, group 3
+    // Solver, groups 2 and 3, and synthesis, group 1
     // ========================================================================
     logic             init_done;
     logic [7:0]       active;
@@ -496,7 +496,7 @@ module narmada_core #(
     logic [15:0][15:0] out_samples;
 
     order_synth u_order_synth (
-        .clk              (clk_grp[3]),
+        .clk              (clk_grp[1]),
         .rst_n            (rst_core_n),
         .frame_commit     (frame_commit),
         .mark_armed       (mark_armed),

@@ -273,7 +273,7 @@ module solver
             .LANE     (l),
             .ELEMENTS (ELEMENTS)
         ) u_lane (
-            .clk          (clk),
+            .clk          (clk_vec[lane_group(l)]),
             .rst_n        (rst_n),
             .op_s2        (op_s2),
             .op_s3        (op_s3),

@@ -46,6 +46,29 @@ package solver_pkg;
     } lane_op_t;
 
     // ------------------------------------------------------------------------
+    // Stagger groups
+    // ------------------------------------------------------------------------
+
+    // Lane 0 shifts in group 2, the other lanes with the sequencer in group 3.
+    function automatic int lane_group(input int lane);
+        lane_group = (lane == 0) ? 2 : 3;
+    endfunction
+
+    // Working vector word 16 k + j of order k. The word boundaries give the
+    // four groups equal scan flop counts with the units around them.
+    function automatic int vector_group(input int word);
+        if (word < 69) begin
+            vector_group = 0;
+        end else if (word < 81) begin
+            vector_group = 1;
+        end else if (word < 110) begin
+            vector_group = 2;
+        end else begin
+            vector_group = 3;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Factor row offsets
     // ------------------------------------------------------------------------
 

@@ -2,7 +2,9 @@
 // solver_vectors.sv : working vectors behind per-word clock gates
 // ============================================================================
 
-module solver_vectors #(
+module solver_vectors
+    import solver_pkg::*;
+#(
     parameter int LANES = 2
 ) (
     input  logic [3:0]                 clk_vec,
@@ -20,7 +22,7 @@ module solver_vectors #(
             logic [47:0] word;
 
             clock_gate u_gate (
-                .clk     (clk_vec[k / 2]),
+                .clk     (clk_vec[vector_group(16 * k + j)]),
                 .en      (write_strobe[k][j]),
                 .test_en (scan_enable),
                 .gclk    (gated_clock)

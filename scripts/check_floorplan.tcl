@@ -213,6 +213,24 @@ foreach inst [$block getInsts] {
         dict set scan_flops [$inst getName] [$property getValue]
     }
 }
+
+# ---------------------------------------------------------------- stagger group balance
+# Each group holds a quarter of the scan flops within 5 %, so that the
+# stagger spreads the shift current evenly over the four edges.
+set group_count {0 0 1 0 2 0 3 0}
+dict for {name group} $scan_flops {
+    dict incr group_count $group
+}
+set quarter [expr {[dict size $scan_flops] / 4.0}]
+dict for {group count} $group_count {
+    set share [expr {$quarter > 0 ? 100.0 * ($count - $quarter) / $quarter : 0.0}]
+    puts [format "Scan group %d: %d flops, %+.2f %% against a quarter of %.1f" $group $count $share $quarter]
+    if {abs($count - $quarter) > 0.05 * $quarter} {
+        fault [format "scan group %d holds %d flops, %+.1f %% off a quarter of the %d scan flops" \
+            $group $count $share [dict size $scan_flops]]
+    }
+}
+
 # The next flop of a chain, behind the buffers, delay cells and inverters that
 # repair puts on a net.
 proc scan_load {net} {
@@ -267,6 +285,7 @@ if {!$stitched} {
         set first ""
         set last ""
         set last_group ""
+        dict set in_own_group $chain 0
         while {1} {
             set next [scan_load $net]
             if {$next eq ""} {
@@ -279,6 +298,9 @@ if {!$stitched} {
             }
             dict set seen $name $chain
             set flop_group [dict get $scan_flops $name]
+            if {$flop_group == $group} {
+                dict incr in_own_group $chain
+            }
             if {$first eq ""} {
                 set first $name
                 if {$flop_group != 3} {
@@ -303,7 +325,7 @@ if {!$stitched} {
         if {[string match *stage1* $last]} {
             fault "scan chain $chain ends on a synchronizer's first stage, $last"
         }
-        puts "Scan chain $chain: $length flops, ends in group $last_group"
+        puts "Scan chain $chain: $length flops, [dict get $in_own_group $chain] in its own group $group, ends in group $last_group"
     }
     if {[dict size $seen] != [dict size $scan_flops]} {
         fault "[expr {[dict size $scan_flops] - [dict size $seen]}] scan flops are in no chain"
