@@ -39,6 +39,10 @@ export SKIP_REPORT_METRICS   = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY         = 0.50
 
+# Spare groups are made once the logic is placed, and locked once legalized.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares_lock.tcl
+
 # ---------------------------------------------------------------- clock tree
 # The hooks build the trunk from the clock pad to the gates at the core
 # centre and hang the macros and the clock multiplexers' test inputs on the

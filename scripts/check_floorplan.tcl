@@ -200,6 +200,144 @@ if {$top_layer ne "Metal5"} {
     fault "signals may be routed up to $top_layer"
 }
 
+# ---------------------------------------------------------------- spare cells
+# Groups of ten spare cells, about 1 % of the standard cells, spread over the
+# core rows. Their inputs are tied low by spare ties, their outputs are open,
+# and all but the flop are dont_touch, since a dont_touch flop stops the tree
+# builder. From detailed placement on they are locked.
+set spare_content {inv sg13g2_inv_1 2 nand sg13g2_nand2_1 2 nor sg13g2_nor2_1 1 aoi sg13g2_a21oi_1 1
+                   oai sg13g2_o21ai_1 1 mux sg13g2_mux2_1 1 buf sg13g2_buf_1 1 flop sg13g2_dfrbpq_1 1}
+set spare_master {}
+foreach {kind master count} $spare_content {
+    dict set spare_master $kind $master
+}
+set spare_reach 250.0
+set spare_groups {}
+set logic_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {![regexp {^spare_([0-9]+)_([a-z]+)([0-9]+)$} $name -> group kind copy]} {
+        if {[$master isCore] && [$master getType] eq "CORE"} {
+            incr logic_cells
+        }
+        continue
+    }
+    if {$kind eq "tie"} {
+        if {[$master getName] ne "sg13g2_tielo"} {
+            fault "spare tie $name is a [$master getName]"
+        }
+        continue
+    }
+    if {![dict exists $spare_master $kind]} {
+        fault "spare cell $name is of no known kind"
+        continue
+    }
+    dict lappend spare_groups $group $inst
+    if {[$master getName] ne [dict get $spare_master $kind]} {
+        fault "spare cell $name is a [$master getName]"
+    }
+    if {[$inst isDoNotTouch] == ($kind eq "flop")} {
+        fault "spare cell $name has dont_touch [$inst isDoNotTouch]"
+    }
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$mterm getIoType] eq "OUTPUT"} {
+            if {$net ne "NULL"} {
+                fault "spare cell $name drives [$net getName]"
+            }
+            continue
+        }
+        set tied 0
+        if {$net ne "NULL"} {
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal] && [string match spare_*_tie* [[$driver getInst] getName]]} {
+                    set tied 1
+                }
+            }
+        }
+        if {!$tied} {
+            fault "spare cell $name pin [$mterm getName] is not tied low"
+        }
+    }
+}
+set spare_cells 0
+set spare_status {}
+set spare_places {}
+dict for {group members} $spare_groups {
+    set kinds {}
+    set x_sum 0
+    set y_sum 0
+    foreach inst $members {
+        regexp {^spare_[0-9]+_([a-z]+)} [$inst getName] -> kind
+        dict incr kinds $kind
+        dict incr spare_status [$inst getPlacementStatus]
+        set box [$inst getBBox]
+        incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach {kind master count} $spare_content {
+        if {![dict exists $kinds $kind] || [dict get $kinds $kind] != $count} {
+            fault "spare group $group does not hold $count $kind"
+        }
+    }
+    incr spare_cells [llength $members]
+    lappend spare_places [list [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]]
+}
+set spare_share [expr {$logic_cells > 0 ? 100.0 * $spare_cells / $logic_cells : 0.0}]
+puts [format "Spare cells: %d groups, %d cells, %.2f %% of %d standard cells, placement %s" \
+    [dict size $spare_groups] $spare_cells $spare_share $logic_cells $spare_status]
+if {$spare_share < 0.8 || $spare_share > 1.5} {
+    fault [format "spare cells are %.2f %% of the standard cells, not about 1 %%" $spare_share]
+}
+if {[dict exists $spare_status LOCKED] && [dict size $spare_status] > 1} {
+    fault "spare cells are locked only in part ($spare_status)"
+}
+
+# Every point of the core rows has a spare group within the reach, counted
+# along x plus y. The rows are sampled every 12 rows and every 20 um.
+if {![llength $spare_places]} {
+    fault "no spare groups are placed"
+} else {
+    set farthest -1
+    set farthest_at {}
+    set row_index 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    foreach y [lsort -integer [dict keys $row_segments]] {
+        if {$row_index % 12 == 0} {
+            foreach segment [dict get $row_segments $y] {
+                lassign $segment x_min x_max
+                for {set x $x_min} {$x <= $x_max} {incr x [expr {int(20 * $dbu)}]} {
+                    set nearest ""
+                    foreach place $spare_places {
+                        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+                        if {$nearest eq "" || $distance < $nearest} {
+                            set nearest $distance
+                        }
+                    }
+                    if {$nearest > $farthest} {
+                        set farthest $nearest
+                        set farthest_at [list [microns $x] [microns $y]]
+                    }
+                }
+            }
+        }
+        incr row_index
+    }
+    puts [format "Spare cells: farthest row point %.0f um from a group, at %s um" [microns $farthest] $farthest_at]
+    if {[microns $farthest] > $spare_reach} {
+        fault [format "the row point at %s um is %.0f um from the nearest spare group, over %.0f um" \
+            $farthest_at [microns $farthest] $spare_reach]
+    }
+}
+
 # ---------------------------------------------------------------- scan chains
 # Once stitched, every scan flop is in exactly one chain, from the gate of
 # smp_data[c] to the multiplexer of drv_data[c]. The chains are balanced to

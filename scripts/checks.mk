@@ -2,7 +2,7 @@
 # checks.mk : IR drop, utilization and pin list of the layout
 # ============================================================================
 
-.PHONY: ir-shift ir-maps utilization pin-list
+.PHONY: ir-shift ir-maps utilization pin-list shift-toggles
 
 CHECKS        := build/checks
 CHECK_LAYOUT  ?= $(BUILD)/results/ihp-sg13g2/narmada/eco
@@ -32,6 +32,16 @@ ir-shift: $(filter-out stand-in,$(SHIFT_ACTIVITY)) $(IR_DB) $(filter-out estimat
 	    IR_MODE=shift IR_LIMIT_MV=$(IR_LIMIT_MV) IR_OUT=$(CHECKS)/ir_shift \
 	    IR_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	    $(LAYOUT) scripts/shift_ir.tcl
+
+# ---------------------------------------------------------------- shift toggles
+# Q toggles of the scan flops of each stagger group in the random-fill shift
+# window of the scan simulation, each group held within 5 % of a quarter.
+SHIFT_CHAINS ?= build/netsim/scan/chains.tsv
+
+shift-toggles: $(SHIFT_ACTIVITY) $(SHIFT_CHAINS)
+	mkdir -p $(CHECKS)
+	python3 scripts/shift_toggles.py --chains $(SHIFT_CHAINS) --saif $(SHIFT_ACTIVITY) \
+	    > $(CHECKS)/shift_toggles.txt; status=$$?; cat $(CHECKS)/shift_toggles.txt; exit $$status
 
 # ---------------------------------------------------------------- IR drop maps
 # Pin voltages of the sign-off command's functional workload and of the shift
