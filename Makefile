@@ -139,6 +139,20 @@ signoff:
 	$(SIGNOFF) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
+# ---------------------------------------------------------------- DRC with the extra rules
+# The kit's extra DRC rules judge the final GDS in a drc run of their own,
+# since they take over two hours, most of it in one deck on a single thread.
+# The configuration is the sign-off one with the extra rules turned on.
+DRC_EXTRA := build/drc-extra
+
+.PHONY: drc-extra
+drc-extra:
+	rm -rf $(DRC_EXTRA)
+	mkdir -p $(DRC_EXTRA)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/narmada.toml > $(DRC_EXTRA)/narmada.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/narmada.toml
+	signoff run $(DRC_EXTRA)/narmada.toml --only drc --out $(DRC_EXTRA)/out -j $(THREADS)
+
 # ---------------------------------------------------------------- pictures
 # The layout tool draws nothing, so OpenROAD draws the globally routed design
 # from a DEF.
