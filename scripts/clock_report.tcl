@@ -109,11 +109,17 @@ proc judge_mode {mode judged} {
         set macros($name) 0
     }
     set unclocked {}
+    set spare_flops 0
     set clocked_macros {}
     foreach pin [all_registers -clock_pins] {
         set clocks [get_property $pin clocks]
         set cell [get_name [get_cells -of_objects $pin]]
         if {![llength $clocks]} {
+            # Spare flops have their clock pin tied low until an ECO uses them.
+            if {[string match spare_* $cell]} {
+                incr spare_flops
+                continue
+            }
             lappend unclocked [get_full_name $pin]
             continue
         }
@@ -160,6 +166,7 @@ proc judge_mode {mode judged} {
             fault "$mode: clock $name is not defined"
         }
     }
+    puts "$mode: $spare_flops spare flops, their clock pins tied low"
     if {[llength $unclocked]} {
         fault "$mode: [llength $unclocked] register clock pins without a clock, first [lindex $unclocked 0]"
     }
