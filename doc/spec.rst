@@ -701,3 +701,39 @@ substitution loop         8 cycles from a finished element to its next use    by
 The target is 24 mV (2% of 1.2 V) at 1.25 times the worse of the sustained
 workload's peak and shift with random fill. Static drop scales with current,
 so the limit at each load itself is 19.2 mV (1.6%).
+
+12.4 Spare cells
+----------------
+
+Spare cells let a later logic change be made in the metal layers alone. They
+are placed in groups, each of the ten cells below, so that a small change
+finds an inverter, a gate, a multiplexer and a flop near its logic.
+
+==============  ===================  =====
+Kind            Cell                 Count
+==============  ===================  =====
+inverter        ``sg13g2_inv_1``     2
+NAND2           ``sg13g2_nand2_1``   2
+NOR2            ``sg13g2_nor2_1``    1
+AOI21           ``sg13g2_a21oi_1``   1
+OAI21           ``sg13g2_o21ai_1``   1
+multiplexer     ``sg13g2_mux2_1``    1
+buffer          ``sg13g2_buf_1``     1
+flop            ``sg13g2_dfrbpq_1``  1
+==============  ===================  =====
+
+A group stands in one row. Groups are made on every 48th row (181 um),
+starting 24 rows up, and along that row every 240 um or so of each row
+segment between macros, a narrower segment getting one group at its middle.
+The south band and both flank channels therefore hold groups. The 2,173.5 um
+core gives 118 groups, 1,180 cells, about 1 % of the standard cells, and no
+point of the rows lies more than 250 um (along x plus y) from a group.
+
+Every input of a group is tied low through its own ``sg13g2_tielo`` cells (at
+most eight pins each), so the flop is held in reset, and every output is
+left open. The cells are named ``spare_<group>_<kind><copy>`` and the ties
+``spare_<group>_tie<n>``. All but the flop are dont_touch, since a
+dont_touch flop stops the clock tree builder. They are made after global
+placement, legalized with the other cells and locked after detailed
+placement. They take 0.25 % of the core, which the frozen utilization
+includes.

@@ -18,7 +18,7 @@ set tolerance 1.0
 # their origin and name: hold buffers by name, clock tree buffers by the
 # clock net they drive, and the other added buffers as repair buffers.
 set kinds {logic "logic" repair "repair buffers" clock "clock tree" hold "hold buffers"
-           antenna "antenna diodes" macro "macros" fill "fill cells (left out)"}
+           spare "spare cells and ties" antenna "antenna diodes" macro "macros" fill "fill cells (left out)"}
 dict for {kind label} $kinds {
     set count($kind) 0
     set area($kind) 0.0
@@ -51,6 +51,8 @@ foreach inst [$block getInsts] {
         set kind fill
     } elseif {$type eq "CORE_ANTENNACELL"} {
         set kind antenna
+    } elseif {[string match spare_* [$inst getName]]} {
+        set kind spare
     } elseif {$added && $buffer && [string match hold* [$inst getName]]} {
         set kind hold
     } elseif {$added && $buffer && [drives_clock $inst]} {
@@ -71,7 +73,7 @@ if {$core_area <= 0} {
     error "$database has no core area"
 }
 set used 0.0
-foreach kind {logic repair clock hold antenna macro} {
+foreach kind {logic repair clock hold spare antenna macro} {
     set used [expr {$used + $area($kind)}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
@@ -86,6 +88,8 @@ dict for {kind label} $kinds {
     puts [format "%-22s %9d %12.0f %8.2f" $label $count($kind) $area($kind) [expr {100.0 * $area($kind) / $core_area}]]
 }
 puts [format "%-22s %9s %12.0f %8.2f" "cells and macros" "" $used $utilization]
+puts [format "%-22s %9s %12.0f %8.2f" "without spare cells" "" [expr {$used - $area(spare)}] \
+    [expr {100.0 * ($used - $area(spare)) / $core_area}]]
 puts ""
 
 if {$count(macro) == 0 || $count(logic) == 0 || $unplaced > 0} {
