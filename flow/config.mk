@@ -83,5 +83,8 @@ export ADDITIONAL_GDS        = $(foreach name,$(SRAM_NAMES),$(PLATFORM_HOME)/$(P
 export ECO_SETUP_MARGIN      = 0.3
 export ECO_HOLD_MARGIN       = 0.1
 export ECO_BUFFER_PINS       =
+# A macro output whose farthest load lies over 300 um away (about 45 fF of
+# wire, against the pins' limit of 64 fF) gets a buffer beside the pin.
+export ECO_MACRO_REACH       = 300
 export ECO_BUFFER_CELL       = sg13g2_buf_8
 export ECO_LIMIT_MARGIN      = 20

@@ -69,6 +69,48 @@ foreach load $::env(ECO_BUFFER_PINS) {
     puts "ECO: $load buffered at its driver, [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
 }
 
+# ---------------------------------------------------------------- macro outputs
+# Where the placer took a capture register far from its macro's pin edge, the
+# read data pin drives a wire over its load limit, and no resizing of a macro
+# pin can mend that. Each such net gets a buffer beside the pin.
+set macro_reach [expr {$::env(ECO_MACRO_REACH) * [$block getDbUnitsPerMicron]}]
+set macro_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set farthest 0
+        set loads {}
+        foreach load [$net getITerms] {
+            if {$load eq $iterm} {
+                continue
+            }
+            set box [$load getBBox]
+            set reach [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+            set farthest [expr {max($farthest, $reach)}]
+            lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+        if {$farthest <= $macro_reach} {
+            continue
+        }
+        insert_buffer -buffer_cell $::env(ECO_BUFFER_CELL) -load_pins $loads \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_macro_buffer_$macro_buffers -net_name eco_macro_net_$macro_buffers
+        puts [format "ECO: %s/%s buffered at the pin, its farthest load %.0f um away" \
+            [$inst getName] [[$iterm getMTerm] getName] [ord::dbu_to_microns $farthest]]
+        incr macro_buffers
+    }
+}
+puts "ECO: $macro_buffers macro outputs buffered"
+
 # ---------------------------------------------------------------- slew and load
 # Sign-off's extraction reads up to 15 % more wire load here than the flow's,
 # so slew and load limits are repaired with a margin.
