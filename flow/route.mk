@@ -4,7 +4,7 @@
 
 include tools/route.mk
 
-.PHONY: route gds eco
+.PHONY: route gds eco doc-pictures
 
 export PDK_ROOT ?= /opt/pdk
 
@@ -93,3 +93,22 @@ $(BUILD)/pictures/%/gds_corner.png: $(LAYOUTS)/%/6_final.gds
 	mkdir -p $(dir $@)
 	$(KLAYOUT) -r flow/gds_picture.py -rd input=$(abspath $<) -rd layers=$(PLATFORM_DIR)/sg13g2.lyp \
 	    -rd output=$(abspath $@)
+
+# ---------------------------------------------------------------- document pictures
+# The whole chip from the final GDS, and the placement density of the final
+# layout at the width of the documents. DOC_IMG=doc/img renews their copies.
+DOC_PICTURES := $(BUILD)/pictures/eco/chip.png $(BUILD)/pictures/eco/density.png
+
+$(BUILD)/pictures/eco/chip.png: $(LAYOUTS)/eco/6_final.gds
+	mkdir -p $(dir $@)
+	$(KLAYOUT) -r flow/gds_picture.py -rd input=$(abspath $<) -rd layers=$(PLATFORM_DIR)/sg13g2.lyp \
+	    -rd whole=1 -rd output=$(abspath $@)
+
+$(BUILD)/pictures/eco/density.png: $(LAYOUTS)/eco/6_final.def
+	mkdir -p $(dir $@)full
+	PICTURE_DEF=$< PICTURE_DIR=$(abspath $(dir $@))/full FLOW_DIR=$(CURDIR)/flow \
+	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 $(PICTURE) flow/pictures.tcl
+	convert $(dir $@)full/density.png -resize 900x -colors 96 $@
+
+doc-pictures: $(DOC_PICTURES)
+	$(if $(DOC_IMG),cp $^ $(DOC_IMG)/)

@@ -150,3 +150,14 @@ means the figure was not produced at that stage.
      - 3
      - 0 router; 0 deck markers; LVS clean
      - 2.03
+   * - r15
+     - stagger groups balanced (RTL), spare cells; inner east column
+       turned (tried beside it); ECO buffers on far macro outputs (tried in
+       a second build)
+     - GDS; own checks; whole sign-off (record in ``r15-balance-spares``)
+     - +0.31 (flow); +0.408 (ECO, extracted)
+     - 0
+     - +0.11 (flow)
+     - 0 (turned column: 0, tightest area 111 %)
+     - 0 router
+     - 2.05
