@@ -11,7 +11,8 @@ endif
 include tools/netsim.mk
 
 .PHONY: netsim netsim-negative netsim-scan netsim-scan-negative netsim-bist \
-        netsim-bist-negative netsim-reset netsim-reset-negative
+        netsim-bist-negative netsim-reset netsim-reset-negative netsim-sdf netsim-timed \
+        netsim-timed-negative netsim-timed-scan netsim-timed-capture netsim-timed-bist
 
 # ---------------------------------------------------------------- inputs
 # The netlist and its routed database lie side by side. The chain list of the
@@ -43,7 +44,7 @@ NETSIM_RTL  := $(sort $(wildcard rtl/*_pkg.sv)) \
 define netsim-run
 start=$$(date +%s); \
 $(3) > $(1) 2>&1; status=$$?; \
-grep -E "^(chain|flops|shift|activity|run|  u_|reset|outputs|ERROR|.* (PASS|FAIL)$$)" $(1) | cut -c1-300; \
+grep -E "^(chain|flops|shift|activity|run|  u_|reset|outputs|capture|response|ERROR|.* (PASS|FAIL)$$)" $(1) | cut -c1-300; \
 echo "$(1): exit $$status in $$(($$(date +%s) - start)) s"; \
 [ $$status -eq 0 ] && grep -q "^$(2)$$" $(1)
 endef
@@ -169,3 +170,134 @@ netsim-reset-negative:
 netsim: netsim-scan netsim-bist netsim-reset
 
 netsim-negative: netsim-scan-negative netsim-bist-negative netsim-reset-negative
+
+# ================================================================ timed runs
+# The same benches with the delays of the final layout at the slow and the
+# fast corner, and the cell and SRAM models' timing checks on. A run passes
+# only if every cell of the SDF was annotated, timing checks were applied,
+# none was violated, and the bench passed.
+TIMED_CORNERS     ?= slow fast
+TIMED_PARASITICS  ?= $(NETLIST:.v=.spef)
+TIMED_CONSTRAINTS ?= $(NETLIST:.v=.sdc)
+TIMED_FAULT_MACRO ?= 6
+TIMED_OUT         := $(NETSIM_OUT)/timed
+SDF_OUT           := $(NETSIM_OUT)/sdf
+
+# ---------------------------------------------------------------- SDF
+# One corner a layout session, from the final extraction and the hand-off
+# constraints. This target needs the flow of the top makefile.
+$(SDF_OUT)/narmada_chip_%.sdf: $(NETLIST_LAYOUT) $(TIMED_PARASITICS) $(TIMED_CONSTRAINTS) scripts/write_sdf.tcl
+	mkdir -p $(SDF_OUT)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/write_sdf.tcl SDF_CORNER=$* \
+	    SDF_DB=$(abspath $(NETLIST_LAYOUT)) SDF_SPEF=$(abspath $(TIMED_PARASITICS)) \
+	    SDF_SDC=$(abspath $(TIMED_CONSTRAINTS)) SDF_FILE=$(abspath $@).part \
+	    RUN_LOG_NAME_STEM=write_sdf_$* > $(SDF_OUT)/write_sdf_$*.log 2>&1 || { tail -20 $(SDF_OUT)/write_sdf_$*.log; exit 1; }
+	mv $@.part $@
+
+# The macros' Liberty has no arc from the BIST port clock to the read data.
+# The SRAM model would keep its own 1 ns there, so that path takes the delays
+# of the functional port's clock instead.
+$(SDF_OUT)/bist_port_%.sdf: $(SDF_OUT)/narmada_chip_%.sdf $(NETSIM_SRC)/sdf_bist_port.py
+	python3 $(NETSIM_SRC)/sdf_bist_port.py --sdf $< --output $@
+
+TIMED_SDF = $(SDF_OUT)/narmada_chip_$(1).sdf $(SDF_OUT)/bist_port_$(1).sdf
+
+netsim-sdf: $(foreach corner,$(TIMED_CORNERS),$(call TIMED_SDF,$(corner)))
+
+# $(1) folder, $(2) run name, $(3) top, $(4) corner, $(5) sources and plusargs
+TIMED_RUN = $(call netsim-run,$(1)/$(2).log,$(if $(filter scan_tb,$(3)),SCAN,BIST) PASS, \
+                $(call NETSIM_TIMED,$(3),$(4),$(call TIMED_SDF,$(4)),$(1)/$(2).tchk,$(KIT_MODELS),$(5)))
+
+# $(1) folder, $(2) run name, $(3) finding: the run must not pass, and must
+# end with that finding.
+define timed-expect-failure
+if grep -q "PASS$$" $(1)/$(2).log && ( $(call netsim-timed-judge,$(1)/$(2).log,$(1)/$(2).tchk) ) > /dev/null; then \
+    echo "$(1)/$(2).log: passed, but a failure was expected"; exit 1; fi; \
+grep -E -m 3 "$(3)" $(1)/$(2).log || { echo "$(1)/$(2).log: failed without the finding '$(3)'"; exit 1; }; \
+echo "$(1)/$(2).log: failed as expected"
+endef
+
+# The tester's reset: the clock starts after 50 ns of reset and stops while
+# rst_n rises.
+TIMED_SCAN_BENCH = $(call SCAN_BENCH,$(1)) +stopped_reset
+
+# ---------------------------------------------------------------- scan shift
+# Random fill through every chain with every flop peeked, at each corner.
+netsim-timed-scan: $(foreach corner,$(TIMED_CORNERS),netsim-timed-scan-$(corner))
+
+netsim-timed-scan-%: $(call TIMED_SDF,%)
+	rm -rf $(TIMED_OUT)/scan-$*
+	mkdir -p $(TIMED_OUT)/scan-$*
+	@$(call scan-chains,$(TIMED_OUT)/scan-$*)
+	$(call scan-table,$(TIMED_OUT)/scan-$*,$(NETLIST)) > /dev/null
+	@$(call TIMED_RUN,$(TIMED_OUT)/scan-$*,shift,scan_tb,$*,$(NETLIST) $(call TIMED_SCAN_BENCH,$(TIMED_OUT)/scan-$*)) && \
+	$(call netsim-timed-judge,$(TIMED_OUT)/scan-$*/shift.log,$(TIMED_OUT)/scan-$*/shift.tchk)
+
+# ---------------------------------------------------------------- capture
+# One capture between a random load and the unload. The response is the
+# stream of every strobe, and the timed runs must repeat that of the
+# zero-delay run bit for bit.
+CAPTURE_REFERENCE := $(TIMED_OUT)/capture-reference
+
+netsim-timed-capture: $(foreach corner,$(TIMED_CORNERS),netsim-timed-capture-$(corner))
+
+$(CAPTURE_REFERENCE)/response.txt: $(NETLIST) $(NETSIM_SRC)/scan_tb.sv $(wildcard $(SCAN_CHAINS))
+	rm -rf $(CAPTURE_REFERENCE)
+	mkdir -p $(CAPTURE_REFERENCE)
+	@$(call scan-chains,$(CAPTURE_REFERENCE))
+	$(call scan-table,$(CAPTURE_REFERENCE),$(NETLIST)) > /dev/null
+	@$(call netsim-run,$(CAPTURE_REFERENCE)/capture.log,SCAN PASS,$(call NETSIM,scan_tb,$(KIT_MODELS), \
+	    $(NETLIST) $(call TIMED_SCAN_BENCH,$(CAPTURE_REFERENCE)) +capture +response=$@.part)) && \
+	mv $@.part $@
+
+netsim-timed-capture-%: $(call TIMED_SDF,%) $(CAPTURE_REFERENCE)/response.txt
+	rm -rf $(TIMED_OUT)/capture-$*
+	mkdir -p $(TIMED_OUT)/capture-$*
+	@$(call scan-chains,$(TIMED_OUT)/capture-$*)
+	$(call scan-table,$(TIMED_OUT)/capture-$*,$(NETLIST)) > /dev/null
+	@$(call TIMED_RUN,$(TIMED_OUT)/capture-$*,capture,scan_tb,$*,$(NETLIST) \
+	    $(call TIMED_SCAN_BENCH,$(TIMED_OUT)/capture-$*) +capture +response=$(TIMED_OUT)/capture-$*/response.txt \
+	    +reference=$(CAPTURE_REFERENCE)/response.txt) && \
+	$(call netsim-timed-judge,$(TIMED_OUT)/capture-$*/capture.log,$(TIMED_OUT)/capture-$*/capture.tchk)
+
+# ---------------------------------------------------------------- memory BIST
+# The clean run and the run with a stuck bit in one macro, at 115 MHz.
+TIMED_BIST_BENCH = $(NETSIM_SRC)/bist_tb.sv +clock_start_ns=50 +fault_macro=$(TIMED_FAULT_MACRO)
+
+netsim-timed-bist: $(foreach corner,$(TIMED_CORNERS),netsim-timed-bist-$(corner))
+
+netsim-timed-bist-%: $(call TIMED_SDF,%)
+	rm -rf $(TIMED_OUT)/bist-$*
+	mkdir -p $(TIMED_OUT)/bist-$*
+	@$(call TIMED_RUN,$(TIMED_OUT)/bist-$*,bist,bist_tb,$*,$(NETLIST) $(TIMED_BIST_BENCH)) && \
+	$(call netsim-timed-judge,$(TIMED_OUT)/bist-$*/bist.log,$(TIMED_OUT)/bist-$*/bist.tchk)
+
+# ---------------------------------------------------------------- runs that must fail
+# A strobe at the group's edge, and a clock too fast for each corner. At the
+# slow corner a 2 ns clock never reaches the core, because the clock pad's
+# 1.3 ns fall swallows every low phase.
+TIMED_STROBE_EARLY      ?= 0
+TIMED_BIST_FAST_NS_slow ?= 4.0
+TIMED_BIST_FAST_NS_fast ?= 2.0
+
+netsim-timed-negative: $(foreach corner,$(TIMED_CORNERS),netsim-timed-negative-$(corner))
+
+netsim-timed-negative-%: $(call TIMED_SDF,%) $(CAPTURE_REFERENCE)/response.txt
+	rm -rf $(TIMED_OUT)/negative-$*
+	mkdir -p $(TIMED_OUT)/negative-$*
+	@$(call scan-chains,$(TIMED_OUT)/negative-$*)
+	$(call scan-table,$(TIMED_OUT)/negative-$*,$(NETLIST)) > /dev/null
+	@$(call TIMED_RUN,$(TIMED_OUT)/negative-$*,strobe,scan_tb,$*,$(NETLIST) \
+	    $(call TIMED_SCAN_BENCH,$(TIMED_OUT)/negative-$*) +strobe_ns=$(TIMED_STROBE_EARLY)); \
+	$(call timed-expect-failure,$(TIMED_OUT)/negative-$*,strobe,chain [0-9]: [0-9]+ flops listed.* fits)
+	@$(call TIMED_RUN,$(TIMED_OUT)/negative-$*,capture,scan_tb,$*,$(NETLIST) \
+	    $(call TIMED_SCAN_BENCH,$(TIMED_OUT)/negative-$*) +capture +strobe_ns=$(TIMED_STROBE_EARLY) \
+	    +reference=$(CAPTURE_REFERENCE)/response.txt); \
+	$(call timed-expect-failure,$(TIMED_OUT)/negative-$*,capture,bits of the response differ)
+	@$(call TIMED_RUN,$(TIMED_OUT)/negative-$*,bist,bist_tb,$*,$(NETLIST) \
+	    $(TIMED_BIST_BENCH) +period_ns=$(TIMED_BIST_FAST_NS_$*)); \
+	$(call timed-expect-failure,$(TIMED_OUT)/negative-$*,bist,$(NETSIM_VIOLATIONS))
+
+# ---------------------------------------------------------------- all timed runs
+# Two runs at a time with make -j 2.
+netsim-timed: netsim-timed-scan netsim-timed-capture netsim-timed-bist

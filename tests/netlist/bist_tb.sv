@@ -39,7 +39,6 @@ module bist_tb;
   // Constants
   // ==========================================================================
   localparam int  macros          = 12;
-  localparam real period_ns       = 8.695;
   localparam real smp_period      = 40.0;
   localparam real smp_offset      = 3.1;
   localparam real reset_length    = 200.0;
@@ -91,7 +90,22 @@ module bist_tb;
   // ==========================================================================
   // Clocks
   // ==========================================================================
+  function automatic real plusarg_real(input string name, input real default_value);
+    real value;
+
+    if (!$value$plusargs({name, "=%f"}, value))
+      value = default_value;
+    return value;
+  endfunction
+
+  // With +clock_start_ns the clocks start once the reset, asserted from time
+  // zero, has reached every flop. Until then the flops leave their unknown
+  // start, and their inputs move against no clock edge.
+  real period_ns   = plusarg_real("period_ns", 8.695);
+  real clock_start = plusarg_real("clock_start_ns", 0.0);
+
   initial begin
+    #(clock_start * 1ns);
     #(period_ns / 2.0 * 1ns);
     forever begin
       clk = 1;
@@ -102,7 +116,7 @@ module bist_tb;
   end
 
   initial begin
-    #(smp_offset * 1ns);
+    #((clock_start + smp_offset) * 1ns);
     forever begin
       smp_clk = 1;
       #(smp_period / 2.0 * 1ns);
@@ -273,20 +287,30 @@ module bist_tb;
 
   initial begin
     int clean_fault;
+    int only_fault;
 
     // A fault given here lands in the run that must pass, which shows that
     // the bench can fail.
     if (!$value$plusargs("fault_in_clean_run=%d", clean_fault))
       clean_fault = -1;
 
-    #(reset_length * 1ns);
+    // With +fault_macro the clean run is followed by the fault run of that
+    // macro alone, which keeps the timed runs short.
+    if (!$value$plusargs("fault_macro=%d", only_fault))
+      only_fault = -1;
+
+    #((clock_start + reset_length) * 1ns);
     rst_n = 1;
     repeat (clear_cycles) @(posedge clk);
 
     bist_run("run without fault", clean_fault, 1'b0, 1'b1);
-    for (int macro = 0; macro < macros; macro++)
-      bist_run($sformatf("run with a stuck bit in %s", macro_name[macro]), macro, 1'b1, 1'b0);
-    bist_run("run without fault after the faults", -1, 1'b0, 1'b0);
+    if (only_fault >= 0) begin
+      bist_run($sformatf("run with a stuck bit in %s", macro_name[only_fault]), only_fault, 1'b1, 1'b0);
+    end else begin
+      for (int macro = 0; macro < macros; macro++)
+        bist_run($sformatf("run with a stuck bit in %s", macro_name[macro]), macro, 1'b1, 1'b0);
+      bist_run("run without fault after the faults", -1, 1'b0, 1'b0);
+    end
     conclude();
   end
 

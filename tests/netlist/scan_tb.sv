@@ -15,6 +15,9 @@ module scan_tb;
   localparam int  settle_rounds  = 6;
   localparam int  load_margin    = 8;
   localparam int  printed_errors = 10;
+  localparam real clock_start    = 50.0;
+  localparam real reset_settle   = 20.0;
+  localparam real scan_en_offset = 10.0;
 
   // ==========================================================================
   // Pins
@@ -67,6 +70,8 @@ module scan_tb;
   string flop_name     [flop_count];
   int    head_group    [chains];
   int    input_group   [chains];
+  real   input_time    = 20.0;
+  real   strobe_time   = 20.0;
 
   task automatic read_table(input string path);
     int    file;
@@ -110,13 +115,19 @@ module scan_tb;
   // ==========================================================================
   // Clock and fill
   // ==========================================================================
+  // The clock finishes its period when clk_run falls, and stays low. With
+  // +stopped_reset it starts stopped.
+  bit  clk_run = !$test$plusargs("stopped_reset");
+  real clk_rise = 0.0;
+
   initial begin
-    #(clk_period / 2.0 * 1ns);
     forever begin
+      wait (clk_run);
+      #(clk_period / 2.0 * 1ns);
       clk = 1;
+      clk_rise = $realtime;
       #(clk_period / 2.0 * 1ns);
       clk = 0;
-      #(clk_period / 2.0 * 1ns);
     end
   end
 
@@ -242,16 +253,173 @@ module scan_tb;
         automatic int lane = chain;
         fork
           begin
-            #((10.0 * (lane / 2) + 20.0) * 1ns);
-            observed[lane].push_back(drv_data[lane]);
+            #((10.0 * (lane / 2) + strobe_time) * 1ns);
+            strobe(lane);
           end
           begin
-            #((10.0 * input_group[lane] + 20.0) * 1ns);
+            #((10.0 * input_group[lane] + input_time) * 1ns);
             smp_data[lane] = fill_bit();
           end
         join_none
       end
     join_none
+  endtask
+
+  // ==========================================================================
+  // Strobes and output timing
+  // ==========================================================================
+  // Each scan output's last change before its strobe is measured from the
+  // edge of its group, taken as drv_clk's rising edge plus 10 ns a group.
+  real last_change [chains];
+  real latest_change [chains];
+  int  length_rounds = 1 << 30;
+
+  for (genvar lane = 0; lane < chains; lane++) begin : g_output
+    always @(drv_data[lane])
+      last_change[lane] = $realtime;
+  end
+
+  task automatic strobe(input int lane);
+    real edge_time;
+
+    observed[lane].push_back(drv_data[lane]);
+    edge_time = $realtime - strobe_time;
+    if (last_change[lane] > edge_time - 5.0 && last_change[lane] - edge_time > latest_change[lane])
+      latest_change[lane] = last_change[lane] - edge_time;
+  endtask
+
+  task automatic report_outputs();
+    for (int chain = 0; chain < chains; chain++)
+      $display("outputs: drv_data[%0d] last changed %.3f ns after the edge of group %0d, strobed at %.1f ns",
+               chain, latest_change[chain], chain / 2, strobe_time);
+  endtask
+
+  // ==========================================================================
+  // Capture
+  // ==========================================================================
+  // Rounds without shifting, around the capture edge: strobes as in shift,
+  // and the flops compared with their state after the last shift. Only the
+  // capture round may change them, and only at the edge of group 0.
+  logic held_state [flop_count];
+  int   capture_changes [3][4];
+
+  task automatic hold_state();
+    for (int index = 0; index < flop_count; index++)
+      held_state[index] = flop_q[index];
+  endtask
+
+  task automatic count_changes(input int step, input int phase);
+    int count;
+
+    count = 0;
+    for (int index = 0; index < flop_count; index++)
+      if (flop_q[index] !== held_state[index]) begin
+        count++;
+        held_state[index] = flop_q[index];
+      end
+    capture_changes[step][phase] = count;
+  endtask
+
+  task automatic capture_round(input int step);
+    fork
+      for (int phase = 0; phase < 4; phase++) begin
+        automatic int group = phase;
+        fork
+          begin
+            #((10.0 * group + 5.0) * 1ns);
+            count_changes(step, group);
+          end
+        join_none
+      end
+      for (int chain = 0; chain < chains; chain++) begin
+        automatic int lane = chain;
+        fork
+          begin
+            #((10.0 * (lane / 2) + strobe_time) * 1ns);
+            strobe(lane);
+          end
+        join_none
+      end
+    join_none
+  endtask
+
+  task automatic report_capture();
+    for (int step = 0; step < 3; step++)
+      for (int phase = 0; phase < 4; phase++) begin
+        if (step == 1 && phase == 0) begin
+          if (capture_changes[step][phase] == 0)
+            fail("no flop changed at the capture edge");
+        end else if (capture_changes[step][phase] != 0) begin
+          fail($sformatf("%0d flops changed %0d ns into the %s round", capture_changes[step][phase],
+                         10 * phase + 5, (step == 1) ? "capture" : "quiet"));
+        end
+      end
+    $display("capture: %0d flops changed at the capture edge, %0d elsewhere in the three rounds around it",
+             capture_changes[1][0],
+             capture_changes[0][0] + capture_changes[0][1] + capture_changes[0][2] + capture_changes[0][3]
+             + capture_changes[1][1] + capture_changes[1][2] + capture_changes[1][3]
+             + capture_changes[2][0] + capture_changes[2][1] + capture_changes[2][2] + capture_changes[2][3]);
+  endtask
+
+  // One line a chain, every strobed bit from the first round on.
+  task automatic write_response(input string path);
+    int file;
+
+    file = $fopen(path, "w");
+    if (file == 0) begin
+      fail($sformatf("cannot write the response %s", path));
+      return;
+    end
+    for (int chain = 0; chain < chains; chain++) begin
+      $fwrite(file, "%0d ", chain);
+      for (int round = 0; round < observed[chain].size(); round++)
+        $fwrite(file, "%s", (observed[chain][round] === 1'b1) ? "1" :
+                            (observed[chain][round] === 1'b0) ? "0" : "x");
+      $fwrite(file, "\n");
+    end
+    $fclose(file);
+  endtask
+
+  task automatic compare_response(input string path);
+    int    file;
+    int    chain;
+    int    differ;
+    int    unknown;
+    string bits;
+    string line;
+    string mine;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open the reference response %s", path));
+      return;
+    end
+    differ = 0;
+    unknown = 0;
+    for (int lane = 0; lane < chains; lane++) begin
+      if ($fgets(line, file) == 0 || $sscanf(line, "%d %s", chain, bits) != 2 || chain != lane) begin
+        fail($sformatf("%s has no line for chain %0d", path, lane));
+        continue;
+      end
+      if (bits.len() != observed[lane].size()) begin
+        fail($sformatf("chain %0d: %0d bits in the reference, %0d strobed", lane, bits.len(), observed[lane].size()));
+        continue;
+      end
+      for (int round = 0; round < observed[lane].size(); round++) begin
+        mine = (observed[lane][round] === 1'b1) ? "1" : (observed[lane][round] === 1'b0) ? "0" : "x";
+        if (mine == "x")
+          unknown++;
+        if (mine[0] != bits[round]) begin
+          differ++;
+          if (differ <= printed_errors)
+            fail($sformatf("chain %0d round %0d: %s strobed, %s in the reference", lane, round, mine, bits.substr(round, round)));
+        end
+      end
+    end
+    $fclose(file);
+    $display("response: %0d bits differ from %s, %0d unknown", differ, path, unknown);
+    if (differ > printed_errors)
+      fail($sformatf("%0d bits of the response differ from the reference", differ));
   endtask
 
   // ==========================================================================
@@ -264,7 +432,7 @@ module scan_tb;
     int count;
 
     count = 0;
-    for (int round = length - 1; round < observed[chain].size(); round++)
+    for (int round = length - 1; round < observed[chain].size() && round < length_rounds; round++)
       if (round - length + 1 < captured[chain].size()
           && observed[chain][round] !== captured[chain][round - length + 1])
         count++;
@@ -296,7 +464,8 @@ module scan_tb;
       end
       fail($sformatf("chain %0d: %0d flops listed, drv_data[%0d] fits %0d flops best (%0d of %0d bits wrong at the listed length)",
                      chain, chain_length[chain], chain, best, mismatches,
-                     observed[chain].size() - chain_length[chain] + 1));
+                     ((observed[chain].size() < length_rounds) ? observed[chain].size() : length_rounds)
+                     - chain_length[chain] + 1));
     end
   endtask
 
@@ -345,6 +514,11 @@ module scan_tb;
     real   activity_from;
     real   activity_length;
     int    longest;
+    bit    stopped_reset;
+    bit    capture;
+    string response;
+    string reference;
+    int    capture_round_number;
 
     if (!$value$plusargs("table=%s", table_path))
       table_path = "chains.txt";
@@ -358,6 +532,16 @@ module scan_tb;
       activity_from = 0.0;
     if (!$value$plusargs("activity_ns=%f", activity_length))
       activity_length = 0.0;
+    if (!$value$plusargs("input_ns=%f", input_time))
+      input_time = 20.0;
+    if (!$value$plusargs("strobe_ns=%f", strobe_time))
+      strobe_time = 20.0;
+    stopped_reset = $test$plusargs("stopped_reset");
+    capture = $test$plusargs("capture");
+    if (!$value$plusargs("response=%s", response))
+      response = "";
+    if (!$value$plusargs("reference=%s", reference))
+      reference = "";
     fill_state = (seed == 0) ? 32'h1 : 32'(seed);
 
     read_table(table_path);
@@ -371,15 +555,33 @@ module scan_tb;
         longest = chain_length[chain];
     check_first = longest + load_margin;
     check_last = check_first + check_rounds - 1;
+    foreach (latest_change[chain])
+      latest_change[chain] = -100.0;
     foreach (confirmed[index]) begin
       confirmed[index] = 0;
       round_clean[index] = 1;
     end
 
-    // reset, then the registered scan enable takes effect after a quiet round
-    #(reset_length * 1ns);
-    rst_n = 1;
+    // Reset, then the registered scan enable takes effect after a quiet round.
+    // With +stopped_reset the clock starts once the reset has reached every
+    // flop, and stops while rst_n rises, as the tester must do in the test
+    // modes, where every reset follows rst_n directly.
+    if (stopped_reset) begin
+      #(clock_start * 1ns);
+      clk_run = 1;
+      #(reset_length * 1ns);
+      clk_run = 0;
+      wait (clk == 0);
+      #(reset_settle * 1ns);
+      rst_n = 1;
+      #(reset_settle * 1ns);
+      clk_run = 1;
+    end else begin
+      #(reset_length * 1ns);
+      rst_n = 1;
+    end
     repeat (settle_rounds) @(posedge drv_clk);
+    $display("run: drv_clk rises %.3f ns after the edge of clk", $realtime - clk_rise);
 
     // random fill through every chain, peeked once all are loaded
     for (int round = 0; round <= check_last + 2; round++) begin
@@ -387,10 +589,52 @@ module scan_tb;
       @(posedge drv_clk);
       round_count++;
     end
+    // Load, one capture with scan_en low for two rounds, then unload. The
+    // response holds every strobe, from the load on.
+    if (capture) begin
+      capture_round_number = round_count + 2;
+      length_rounds = round_count + 1;
+      fork
+        begin
+          #(scan_en_offset * 1ns);
+          scan_en = 0;
+        end
+      join_none
+      run_round(round_count);
+      @(posedge drv_clk);
+      round_count++;
+      hold_state();
+      for (int step = 0; step < 3; step++) begin
+        if (step == 1)
+          fork
+            begin
+              #(scan_en_offset * 1ns);
+              scan_en = 1;
+            end
+          join_none
+        capture_round(step);
+        @(posedge drv_clk);
+        round_count++;
+      end
+      for (int round = 0; round < longest + load_margin; round++) begin
+        run_round(round_count);
+        @(posedge drv_clk);
+        round_count++;
+      end
+      $display("capture: scan_en low from round %0d to %0d, capture edge at the start of round %0d, %0d rounds unloaded",
+               capture_round_number - 2, capture_round_number, capture_round_number, longest + load_margin);
+      report_capture();
+    end
+
     $display("shift: %0d rounds of 40 ns, flops peeked in rounds %0d to %0d at every group edge",
              round_count, check_first, check_last);
     report_lengths();
     report_flops();
+    report_outputs();
+    if (response != "")
+      write_response(response);
+    if (reference != "")
+      compare_response(reference);
 
     // activity of random-fill shifting for the power analysis
     if (activity_length > 0.0) begin
