@@ -22,7 +22,7 @@ of the tester are described in *Netlist simulations* (section 7).
 
 Every timed run passed, with every cell of the SDF annotated and no timing
 check violated. The table below gives each run's wall time in ``make
-netsim-timed``, which ran them one after the other on a machine shared with
+netsim-timed``, which ran them one after the other on a machine busy with
 layout runs.
 
 =====================  ======  =========  ==============================================
@@ -62,8 +62,9 @@ only reported. At the slow corner it reported 117 violations: 109 setup
 violations in the first clock pulses (6.9 to 7.3 ns), while the reset was
 still reaching the flops from their unknown start, and 8 recovery violations
 at 207 ns, where ``rst_n`` rose 0.3 ns after the clock edge at the flops of
-``u_mbist`` and ``u_angle_track``. The integration notes require the tester
-to move ``rst_n`` only with the clocks stopped in the test modes. The timed
+``u_mbist`` and ``u_angle_track``. *Narmada-ANC integration notes*
+(section 4) require the tester to move ``rst_n`` only with the clocks
+stopped in the test modes. The timed
 benches now start ``clk`` 50 ns into the reset and stop it while ``rst_n``
 rises, and the violations are gone at both corners. The BIST bench showed
 801 setup violations of the same start-up kind (3 to 6 ns) and none at the
