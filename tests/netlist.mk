@@ -11,7 +11,7 @@ endif
 include tools/netsim.mk
 
 .PHONY: netsim netsim-negative netsim-scan netsim-scan-negative netsim-bist \
-        netsim-bist-negative netsim-reset netsim-reset-negative netsim-sdf netsim-timed \
+        netsim-bist-negative netsim-reset netsim-reset-negative netsim-sdf netsim-sdf-paths netsim-timed \
         netsim-timed-negative netsim-timed-scan netsim-timed-capture netsim-timed-bist
 
 # ---------------------------------------------------------------- inputs
@@ -185,8 +185,23 @@ SDF_OUT           := $(NETSIM_OUT)/sdf
 
 # ---------------------------------------------------------------- SDF
 # One corner a layout session, from the final extraction and the hand-off
-# constraints. This target needs the flow of the top makefile.
-$(SDF_OUT)/narmada_chip_%.sdf: $(NETLIST_LAYOUT) $(TIMED_PARASITICS) $(TIMED_CONSTRAINTS) scripts/write_sdf.tcl
+# constraints. This target needs the flow of the top makefile. The rules are
+# static, so that an SDF left from another layout is never taken when the
+# layout's files are missing.
+TIMED_SDF = $(SDF_OUT)/narmada_chip_$(1).sdf $(SDF_OUT)/bist_port_$(1).sdf
+
+# The paths of the layout's files, rewritten only when they change, so that
+# a switch to an older layout writes its SDF again.
+$(SDF_OUT)/inputs: netsim-sdf-paths
+	@mkdir -p $(@D)
+	@echo "$(abspath $(NETLIST_LAYOUT) $(TIMED_PARASITICS) $(TIMED_CONSTRAINTS))" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+netsim-sdf-paths:
+
+$(foreach corner,$(TIMED_CORNERS),$(SDF_OUT)/narmada_chip_$(corner).sdf): \
+$(SDF_OUT)/narmada_chip_%.sdf: $(NETLIST_LAYOUT) $(TIMED_PARASITICS) $(TIMED_CONSTRAINTS) scripts/write_sdf.tcl \
+                               $(SDF_OUT)/inputs
 	mkdir -p $(SDF_OUT)
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/write_sdf.tcl SDF_CORNER=$* \
 	    SDF_DB=$(abspath $(NETLIST_LAYOUT)) SDF_SPEF=$(abspath $(TIMED_PARASITICS)) \
@@ -197,10 +212,9 @@ $(SDF_OUT)/narmada_chip_%.sdf: $(NETLIST_LAYOUT) $(TIMED_PARASITICS) $(TIMED_CON
 # The macros' Liberty has no arc from the BIST port clock to the read data.
 # The SRAM model would keep its own 1 ns there, so that path takes the delays
 # of the functional port's clock instead.
+$(foreach corner,$(TIMED_CORNERS),$(SDF_OUT)/bist_port_$(corner).sdf): \
 $(SDF_OUT)/bist_port_%.sdf: $(SDF_OUT)/narmada_chip_%.sdf $(NETSIM_SRC)/sdf_bist_port.py
 	python3 $(NETSIM_SRC)/sdf_bist_port.py --sdf $< --output $@
-
-TIMED_SDF = $(SDF_OUT)/narmada_chip_$(1).sdf $(SDF_OUT)/bist_port_$(1).sdf
 
 netsim-sdf: $(foreach corner,$(TIMED_CORNERS),$(call TIMED_SDF,$(corner)))
 
