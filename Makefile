@@ -125,7 +125,8 @@ test-timing:
 # the ECO, then the project's own checks and the sign-off command run. Each
 # runs to its end, and the target fails if any of them failed.
 OWN_CHECKS := ci-floorplan clock-report test-timing utilization pin-list signal-layers signal-layers-negative \
-              netsim-scan shift-toggles ir-shift netsim-bist netsim-reset netsim-negative
+              netsim-scan shift-toggles ir-shift netsim-bist netsim-reset netsim-negative \
+              netsim-timed netsim-timed-negative
 
 .PHONY: signoff
 signoff:
