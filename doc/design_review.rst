@@ -72,8 +72,9 @@ The table gives each case of the first review.
      - BIST waits until every unit is idle, keeps ``A_MEN`` low around each
        ``A_BIST_EN`` change, sends no drive samples, and unloads every order
        afterwards.
-     - Bench run ``bist_mid_solve``; memory BIST simulation on the final
-       netlist (not built yet).
+     - Bench run ``bist_mid_solve``; memory BIST simulation of the final
+       netlist, zero-delay (runs r13, r15) and with the release 1.0 layout's
+       delays at both corners (run r15, timed simulations).
    * - DR-7
      - A reset released in mid-burst turned payload words into headers.
      - major
@@ -123,7 +124,9 @@ The cases below were found by reading the plan; none was run at the time.
      - major
      - ``scan_en`` is registered in ``test_clock``, changes only after group 3's
        pulse, and no group pulses in the 40 ns cycle after a change.
-     - Scan shift simulation through every chain (not built yet).
+     - Scan shift simulation through every chain of the final netlist
+       (runs r13, r15), and with the release 1.0 layout's delays at both
+       corners, capture included (run r15, timed simulations).
    * - R2-4
      - BIST left its last pattern in ``u_err`` and ``u_amp``, which a reloaded
        order then played without a reset.
@@ -138,7 +141,10 @@ The cases below were found by reading the plan; none was run at the time.
      - In test modes ``drv_clk`` rises with group 0; each scan pin is driven
        and strobed 20 ns after its own group's edge (specification, section
        9.4), in the constraints and the scan simulation alike.
-     - Shift-mode constraints; scan shift simulation (not built yet).
+     - Shift-mode constraints; scan shift simulation of the final netlist,
+       zero-delay (runs r13, r15) and timed at both corners on the release
+       1.0 layout (run r15, timed simulations), with the pins driven and
+       strobed at the tester's times.
    * - R2-6
      - The forwarded ``drv_clk`` was the gated core clock, high for 4.35 ns of
        each 34.78 ns. Into the board's 2 pF load at the slow corner that high
@@ -150,3 +156,52 @@ The cases below were found by reading the plan; none was run at the time.
        ``drv_clk_div`` passes (group 0's edge in test modes).
      - Bench drive-clock duty and phase check; sign-off slack on the drive
        port.
+
+3 Review of the release 1.0 layout
+==================================
+
+The cases below were found in the release 1.0 layout and its records. Each
+led to a change after RTL freeze, which the README's freeze section lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The stagger groups were not balanced. Group 3 held 7,607 of the 17,051
+       scan flops (44.6 %) and group 0 2,471 (14.5 %), so the stagger spread
+       the shift current over four edges far less than four groups promise,
+       and every chain began with a long segment of group 3.
+     - major
+     - The order synthesizer moves to group 1, solver lane 0 to group 2, and
+       the working vectors are split by word over all four groups, so that
+       each group holds 4,243 to 4,316 flops (specification, section 9.3).
+     - Floorplan check (every group within 5 % of a quarter, seen to fail on
+       the release 1.0 table); shift toggles per group edge from the scan
+       simulation; clock report, test-mode timing and shift IR drop of the
+       new layout (run r15).
+   * - R3-2
+     - The extra DRC rules last ran complete on the layout before the
+       test-mode reset ECO, so the released GDS had the main decks' verdict
+       alone.
+     - major
+     - The drc check runs alone with the extra rules on the release GDS
+       (``make drc-extra``).
+     - ``make drc-extra`` on the release 1.1 GDS, not run yet. A run on the
+       r15 layout was stopped after an hour to keep memory for the whole
+       sign-off run.
+   * - R3-3
+     - The chain, BIST and reset simulations of the final netlist were
+       zero-delay, while the stagger offsets are the chip's main test hazard.
+     - major
+     - SDF of the final layout at the slow and fast corners, annotated into
+       timed shift, capture and memory BIST runs with the cells' timing
+       checks on.
+     - Timed netlist simulations (``make netsim-timed``), passing on the
+       release 1.0 layout (run r15, timed simulations); ``make signoff``
+       runs them.
