@@ -92,14 +92,14 @@ column's read buses use the channel. It also routed without overflow, but
 its tightest area was 111 % (0.1 % of the die above 100 %), so the floorplan
 keeps both columns facing the channel.
 
-=====================  ================  ==================  ==================
-Figure                 r13               r15                 r15, inner column
-                                                             turned
-=====================  ================  ==================  ==================
-overflow after repair  3 tracks, 3 edges 0                   0
-tightest area          100 %             98 %                111 %
-first-route overflow   --                15,771 tracks       9,659 tracks
-=====================  ================  ==================  ==================
+=====================  ==================  ==================  ==================
+Figure                 r13                 r15                 r15, inner column
+                                                               turned
+=====================  ==================  ==================  ==================
+overflow after repair  3 tracks, 3 edges   0                   0
+tightest area          100 %               98 %                111 %
+first-route overflow   --                  15,771 tracks       9,659 tracks
+=====================  ==================  ==================  ==================
 
 The overflow of r13 went with the new placement, not with a change at the
 row's cause, so the row is taken off the pending list as long as the
@@ -146,3 +146,31 @@ second build of the same layout on the same threads buffered exactly the
 seven pins (``u_ch0`` bits 8 and 12, ``u_tm2`` bits 8 to 11 and 25), with
 the ECO's slack unchanged (setup 0.408 ns extracted, hold 0.112 ns with the
 scan paths).
+
+The sign-off command's electrical and slack checks then ran alone on that
+second build's final DEF (``--only electrical,slack``) and passed::
+
+    PASS  electrical   37 of 37 items passed, 1544 s
+    PASS  slack        84 of 84 items passed, 1550 s
+    figures: period_ns=8.695 setup_slack_ns=0.23417 hold_slack_ns=0.061129
+
+=========================  ====================  ====================  ====================
+Figure                     r13                   r15                   r15 with the
+                                                                       macro buffers
+=========================  ====================  ====================  ====================
+pins over 64 fF            0                     7 (up to 177.4 fF)    0
+setup slack (sign-off)     +0.109 ns             passed                +0.234 ns
+hold slack (sign-off)      +0.085 ns             passed                +0.061 ns
+=========================  ====================  ====================  ====================
+
+7 Not run or open
+=================
+
+The whole sign-off command has not judged the layout with the macro buffers,
+and release 1.1 (``make signoff`` from a clean checkout, then its record and
+release runs) has not been built. A drc run with the extra rules
+(``make drc-extra``) on this layout was stopped after an hour, when memory ran
+short beside the whole sign-off run, so the extra rules have not judged a
+layout since r12. The timed netlist simulations ran on this layout while
+this record was written, and the own checks in ``make signoff`` run them from
+now on.
