@@ -246,6 +246,19 @@ class Stimulus:
             return self.jitter.randrange(6000, 9000)
         return self.jitter.randrange(11000, 34000)
 
+    def test_entry(self, high):
+        self.emit((model.EVENT_TEST_ENTRY << 28) | (high << 8))
+
+    def scan_enable(self, level):
+        self.emit((model.EVENT_SCAN_ENABLE << 28) | level)
+
+    # In the test modes smp_data[15:8] stay at the level set on entry and only
+    # the scan inputs, smp_data[7:0], carry data.
+    def test_frame(self, high):
+        words = [(high << 8) | self.rng.randrange(256) for _ in range(33)]
+        self.port_words(words)
+        self.idle(1)
+
     def marker(self, code):
         self.emit((model.EVENT_MARKER << 28) | code)
 
@@ -399,6 +412,8 @@ class Stimulus:
             lines.append('Masked: status word 0 bit 5 (memory clear done) in %d frames committed while'
                          % counts['masked_frames'])
             lines.append('a memory clear may still run.')
+        if self.chip.test_mode:
+            lines.append('Masked: the low byte of every word of the frames sent in a test mode.')
         with open(os.path.join(directory, 'case.txt'), 'w') as handle:
             handle.write('\n'.join(lines) + '\n')
         return summary
@@ -817,6 +832,20 @@ def run_reset_pin():
     stimulus.port_clock(40000)
     stimulus.settle_after_reset()
     stimulus.frames(3)
+
+    # Test modes: a frame in capture, in shift and in capture again. The
+    # drive frame of each comes about 146 rounds after its last word, so
+    # scan_en moves 150 rounds after the frame, while its words are sent.
+    stimulus.idle_until(stimulus.chip.last_commit + model.DRIVE_BUSY)
+    stimulus.test_entry(SAMPLES >> 8)
+    stimulus.idle(20)
+    for level in (1, 0, None):
+        stimulus.idle_until(stimulus.chip.last_test_frame + model.TEST_FRAME_GAP)
+        stimulus.test_frame(SAMPLES >> 8)
+        stimulus.idle(150)
+        if level is not None:
+            stimulus.scan_enable(level)
+    stimulus.idle(50)
     stimulus.end()
     return stimulus, [
         'Order 0 adapts to nonzero amplitudes, then rst_n is pulsed for 200 ns: inside a REGISTER',
@@ -829,6 +858,10 @@ def run_reset_pin():
         'rst_n, and the chip locks and adapts again from zero amplitudes. A last rst_n is followed by',
         'a COMMIT and a SAMPLES frame at a port clock of 7 ns, so that the frame reports the memory',
         'clear still running and the commit still held (no active or ready order).',
+        'Then rst_n is pulsed once more with test_mode raised and the core clock at 10 ns, and one',
+        'SAMPLES frame is sent in capture, one in shift and one in capture again, with smp_data[15:8]',
+        'held at 0x10. scan_en moves while the drive frames of the first two are sent, and the drive',
+        'frames are compared on drv_valid and drv_data[15:8].',
     ]
 
 

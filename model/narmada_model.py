@@ -29,6 +29,8 @@ CLEAR = 100           # memory clear after a reset or a BIST run ends
 CLEAR_MIN = 55        # the clear after rst_n lasts at least this long (256 core cycles)
 HANDOVER_MAX = 40     # SAMPLES last word to its status sampled (184 core cycles)
 PIN_SETTLE = 3        # words this close to rst_n are uncertain
+TEST_FRAME_GAP = 400  # SAMPLES frames apart in the test modes, where a core cycle is a round
+TEST_CLEAR = 300      # memory clear after entry to the test modes (256 rounds)
 BIST_RUN = 1300       # nominal length of a BIST run, for the time line only
 
 # FIFO occupancy when the port clock is faster than the core reads, in words.
@@ -63,6 +65,8 @@ EVENT_MARKER = 0x7
 EVENT_WAIT_BIST = 0x8
 EVENT_PORT_CLOCK = 0x9
 EVENT_PORT_HIGH = 0xA
+EVENT_TEST_ENTRY = 0xB
+EVENT_SCAN_ENABLE = 0xC
 EVENT_END = 0xF
 
 
@@ -322,6 +326,10 @@ class Chip:
         self.watch = None
         self.port_step = 1.0
         self.port_high = 0
+        self.core_ns = CORE_NS
+        self.test_mode = False
+        self.held_high = 0
+        self.last_test_frame = -1e9
         self.fifo_level = 0.0
         self.flood_level = 0.0
         self.flood_possible = False
@@ -404,6 +412,10 @@ class Chip:
             self._port_clock(word & 0xFFFF)
         elif event == EVENT_PORT_HIGH:
             self._port_high(word & 0xFFFF)
+        elif event == EVENT_TEST_ENTRY:
+            self._test_entry((word >> 8) & 0xFF)
+        elif event == EVENT_SCAN_ENABLE:
+            self._scan_enable()
         elif event == EVENT_END:
             if self.burst is not None:
                 self._end_burst()
@@ -413,6 +425,8 @@ class Chip:
 
     def _cycle(self, valid, data):
         now = self.time
+        if self.test_mode and valid and (data >> 8) != self.held_high:
+            raise TimingHazard('smp_data[15:8] changed in a test mode')
         self._drain(self.port_step)
         if valid:
             if self.bist_running:
@@ -453,8 +467,8 @@ class Chip:
         self.port_high = high_ps
 
     def _drain(self, elapsed):
-        self.fifo_level = max(0.0, self.fifo_level - elapsed * SMP_NS / CORE_NS)
-        self.flood_level = max(0.0, self.flood_level - elapsed * SMP_NS / CORE_NS)
+        self.fifo_level = max(0.0, self.fifo_level - elapsed * SMP_NS / self.core_ns)
+        self.flood_level = max(0.0, self.flood_level - elapsed * SMP_NS / self.core_ns)
 
     # Words of a REGISTER burst above the last register change nothing, so
     # such a burst may meet a full FIFO. Any other burst must find room. The
@@ -716,6 +730,31 @@ class Chip:
         self.clear_until = self.time + CLEAR
         self.clear_sure_until = self.time + CLEAR_MIN
 
+    # Entry to the test modes is a pin reset with test_mode set while rst_n is
+    # low. Every unit then runs one cycle in each 40 ns round, so a round is
+    # a core cycle and the memory clear takes 256 rounds.
+    def _test_entry(self, high):
+        if self.test_mode:
+            raise TimingHazard('test mode entered twice')
+        if self.port_step != 1.0 or self.port_high:
+            raise TimingHazard('test mode entered with the port clock not at 40 ns')
+        self._reset_pin(5)
+        self.test_mode = True
+        self.core_ns = SMP_NS
+        self.held_high = high
+        self.clear_until = self.time + TEST_CLEAR
+        self.clear_sure_until = self.time + TEST_CLEAR
+
+    # scan_en changes with the port idle, and the round after the change has
+    # no group pulses, so the chip takes no word from this cycle.
+    def _scan_enable(self):
+        if not self.test_mode:
+            raise TimingHazard('scan_en moved outside the test modes')
+        if self.burst is not None or self.previous_valid:
+            raise TimingHazard('scan_en moved inside a burst')
+        self._drain(self.port_step)
+        self.time += self.port_step
+
     def _cut_burst(self, now):
         header = self.burst.words[0][1]
         kind = header >> 12
@@ -804,6 +843,10 @@ class Chip:
 
     def _commit_frame(self, when, data):
         self._core_access(when, frame=True)
+        if self.test_mode:
+            if when - self.last_test_frame < TEST_FRAME_GAP:
+                raise TimingHazard('SAMPLES frames closer than %d rounds in a test mode' % TEST_FRAME_GAP)
+            self.last_test_frame = when
         if when - self.last_tach_edge < TACH_GUARD:
             raise TimingHazard('SAMPLES last word too close to a tach edge')
         # A frame may see a held commit only if its status is surely sampled
@@ -1026,6 +1069,10 @@ class Chip:
             masks[6] &= 0x00FF
         for index, value in enumerate(self.status(clearing, hidden)):
             words.append((masks[index], value & masks[index]))
+
+        # drv_data[7:0] carry the scan outputs in the test modes
+        if self.test_mode:
+            words = [(mask & 0xFF00, value & mask & 0xFF00) for mask, value in words]
         return words
 
     def _touch(self, when):

@@ -13,6 +13,8 @@ module drive_checker (
   input  logic        bist_done,
   input  logic        bist_fail,
   input  logic        bist_quiet,
+  input  logic        test_mode,
+  input  logic        scan_en,
   input  var int      drive_resets,
   input  var real     period_ns,
   output logic        stalled,
@@ -20,7 +22,10 @@ module drive_checker (
   output int          received_words,
   output int          frames,
   output int          errors,
-  output int          longest_solve
+  output int          longest_solve,
+  output int          test_rounds,
+  output int          test_shift_rounds,
+  output int          test_shift_words
 );
   timeunit 1ns;
   timeprecision 1ps;
@@ -43,6 +48,7 @@ module drive_checker (
   localparam bit [11:0] first_sequence = 12'd0;
 
   typedef enum logic [1:0] {NO_PACKET, SAMPLE_PACKET, STATUS_PACKET} packet_type;
+  typedef enum logic [1:0] {ROUND_CAPTURE, ROUND_SHIFT, ROUND_QUIET} round_type;
 
   // ==========================================================================
   // Expected words
@@ -195,12 +201,18 @@ module drive_checker (
       return;
     end
 
-    mask = expected[received_count][31:16];
+    mask = expected[received_count][31:16] & (test_mode ? 16'hFF00 : 16'hFFFF);
     value = expected[received_count][15:0];
     if ((word & mask) !== (value & mask))
       report($sformatf("word %0d frame %0d %s: got 0x%04h, expected 0x%04h under mask 0x%04h",
                        received_count, frame_sequence, field_name(packet, offset), word, value, mask));
   endtask
+
+  // drv_data[7:0] carry the scan outputs in the test modes, so only the top
+  // four bits of a sequence number are seen there.
+  function automatic logic same_sequence(input logic [11:0] first, input logic [11:0] second);
+    return ((first ^ second) & (test_mode ? 12'hF00 : 12'hFFF)) == 12'h000;
+  endfunction
 
   task automatic start_packet(input logic [15:0] word);
     logic [3:0]  kind;
@@ -216,12 +228,12 @@ module drive_checker (
         report($sformatf("sample header 0x%04h where the status header of frame %0d was due",
                          word, frame_sequence));
       if (restart) begin
-        if (sequence_number != first_sequence)
+        if (!same_sequence(sequence_number, first_sequence))
           report($sformatf("first frame after reset has sequence %0d, not %0d",
                            sequence_number, first_sequence));
-      end else if (drive_reset_pending && sequence_number == first_sequence) begin
+      end else if (drive_reset_pending && same_sequence(sequence_number, first_sequence)) begin
         drive_reset_pending = 0;
-      end else if (sequence_number != last_sequence + 12'd1) begin
+      end else if (!same_sequence(sequence_number, last_sequence + 12'd1)) begin
         report($sformatf("sample header sequence %0d follows %0d", sequence_number, last_sequence));
       end
       restart = 0;
@@ -234,7 +246,7 @@ module drive_checker (
       packet_length = status_words;
       if (!want_status)
         report($sformatf("status header 0x%04h without a sample frame before it", word));
-      else if (sequence_number != frame_sequence)
+      else if (!same_sequence(sequence_number, frame_sequence))
         report($sformatf("status header sequence %0d in frame %0d", sequence_number, frame_sequence));
       want_status = 0;
     end else begin
@@ -260,10 +272,13 @@ module drive_checker (
     logic unlocked;
     logic any_sample;
 
-    check_pin(0, status_buffer[0][0], "sts_lock");
-    check_pin(1, status_buffer[0][1], "sts_alarm");
-    check_pin(2, status_buffer[0][2], "bist_done");
-    check_pin(3, status_buffer[0][3], "bist_fail");
+    // the pin bits of status word 0 are hidden in the test modes
+    if (!test_mode) begin
+      check_pin(0, status_buffer[0][0], "sts_lock");
+      check_pin(1, status_buffer[0][1], "sts_alarm");
+      check_pin(2, status_buffer[0][2], "bist_done");
+      check_pin(3, status_buffer[0][3], "bist_fail");
+    end
 
     // a solve length is reported when it first appears
     if (status_buffer[3] != last_solve && int'(status_buffer[3]) > solve_limit)
@@ -338,6 +353,49 @@ module drive_checker (
   endtask
 
   // ==========================================================================
+  // Test mode rounds
+  // ==========================================================================
+  // In the test modes the drive domain runs on stagger group 3. Each 40 ns
+  // round starts at a rising edge of drv_clk, with group 0. Group 3 pulses
+  // 30 ns into a shift round and at its start in capture. scan_en is taken
+  // at the edge of group 2, and a change gives one round without pulses
+  // before the new mode starts.
+  round_type round_kind     = ROUND_CAPTURE;
+  round_type previous_round = ROUND_CAPTURE;
+  logic      shift_setting  = 0;
+  logic      change_due     = 0;
+  int        rounds         = 0;
+  int        shift_rounds   = 0;
+  int        shift_words    = 0;
+
+  assign test_rounds       = rounds;
+  assign test_shift_rounds = shift_rounds;
+  assign test_shift_words  = shift_words;
+
+  always @(negedge rst_n) begin
+    round_kind = ROUND_CAPTURE;
+    previous_round = ROUND_CAPTURE;
+    shift_setting = 0;
+    change_due = 0;
+  end
+
+  function automatic real group_edge(input round_type kind);
+    return (kind == ROUND_SHIFT) ? 3.0 * period_ns : 0.0;
+  endfunction
+
+  task automatic next_round();
+    previous_round = round_kind;
+    if (change_due)
+      round_kind = ROUND_QUIET;
+    else
+      round_kind = shift_setting ? ROUND_SHIFT : ROUND_CAPTURE;
+    change_due = 0;
+    rounds++;
+    if (round_kind == ROUND_SHIFT)
+      shift_rounds++;
+  endtask
+
+  // ==========================================================================
   // Drive port monitor
   // ==========================================================================
   int idle_cycles = 0;
@@ -346,7 +404,14 @@ module drive_checker (
   always @(negedge rst_n)
     drive_reset();
 
+  // A word is taken once for every pulse of the drive domain's clock, so the
+  // rise that ends a round without pulses takes none in the test modes.
   always @(posedge drv_clk) begin
+    logic [15:0] word;
+
+    if (test_mode === 1'b1 && rst_n === 1'b1)
+      next_round();
+
     if (pin_value !== sampled_pins) begin
       for (int index = 0; index < 4; index++)
         if (pin_value[index] !== sampled_pins[index]) begin
@@ -361,13 +426,18 @@ module drive_checker (
       drive_reset_pending = 1;
     end
 
+    word = (test_mode === 1'b1) ? {sampled_data[15:8], 8'h00} : sampled_data;
     if (sampled_reset_n !== 1'b1) begin
       if (sampled_valid === 1'b1 && settled)
         report("drv_valid high while rst_n is low");
       drive_reset();
+    end else if (test_mode === 1'b1 && previous_round == ROUND_QUIET) begin
+      // the word of the round before it, already taken
     end else if (sampled_valid === 1'b1) begin
-      drive_word(sampled_data);
+      drive_word(word);
       idle_cycles = 0;
+      if (test_mode === 1'b1 && previous_round == ROUND_SHIFT)
+        shift_words++;
     end else begin
       drive_idle();
     end
@@ -495,9 +565,16 @@ module drive_checker (
     end
   end
 
-  // drive port launch
-  always @(drv_valid or drv_data or sts_lock or sts_alarm or bist_done or bist_fail) begin
+  // drive port launch, without the scan outputs in the test modes
+  always @(drv_valid or drv_data[15:8] or sts_lock or sts_alarm or bist_done or bist_fail) begin
     if (rst_n === 1'b1 && settled) begin
+      launch_time = $realtime;
+      launch_pending = 1;
+    end
+  end
+
+  always @(drv_data[7:0]) begin
+    if (rst_n === 1'b1 && settled && test_mode !== 1'b1) begin
       launch_time = $realtime;
       launch_pending = 1;
     end
@@ -513,12 +590,28 @@ module drive_checker (
                        drive_rise, clock_rise));
     rise_pending = 0;
 
-    if (launch_pending && off_time(launch_time - drive_rise, 0.0) &&
+    if (launch_pending && test_mode === 1'b1) begin
+      if (round_kind == ROUND_QUIET)
+        report($sformatf("drive port changed at %0.3f ns in a round without group pulses", launch_time));
+      else if (off_time(launch_time - drive_rise, group_edge(round_kind)))
+        report($sformatf("drive port changed at %0.3f ns, not at the group 3 edge %0.3f ns after drv_clk rose at %0.3f ns",
+                         launch_time, group_edge(round_kind), drive_rise));
+    end else if (launch_pending && off_time(launch_time - drive_rise, 0.0) &&
         !((drive_reset_pending || drive_resets != drive_resets_seen) &&
           {drv_valid, drv_data, sts_lock, sts_alarm, bist_done, bist_fail} === '0))
       report($sformatf("drive port changed at %0.3f ns, off the rising edge of drv_clk at %0.3f ns",
                        launch_time, drive_rise));
     launch_pending = 0;
+  end
+
+  // scan_en is read half a core cycle after the edge of group 2
+  always @(negedge clk) begin
+    if (test_mode === 1'b1 && rst_n === 1'b1 && !off_time($realtime - drive_rise, 2.5 * period_ns)) begin
+      if (scan_en !== shift_setting) begin
+        shift_setting = scan_en;
+        change_due = 1;
+      end
+    end
   end
 
   // ==========================================================================

@@ -17,6 +17,9 @@ module narmada_tb;
   localparam int  bist_settle     = 400;
   localparam int  drain_cycles    = 20000;
   localparam int  quiet_cycles    = 2000;
+  localparam real test_period     = 10.0;
+  localparam real scan_input_time = 10.0;
+  localparam real clock_pause     = 20.0;
 
   // ==========================================================================
   // Pins
@@ -69,6 +72,9 @@ module narmada_tb;
   int   frames;
   int   checker_errors;
   int   longest_solve;
+  int   test_rounds;
+  int   test_shift_rounds;
+  int   test_shift_words;
 
   drive_checker u_checker (
     .clk            (clk),
@@ -81,6 +87,8 @@ module narmada_tb;
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),
     .bist_quiet     (bist_quiet),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .drive_resets   (drive_resets),
     .period_ns      (period_ns),
     .stalled        (stalled),
@@ -88,7 +96,10 @@ module narmada_tb;
     .received_words (received_words),
     .frames         (frames),
     .errors         (checker_errors),
-    .longest_solve  (longest_solve)
+    .longest_solve  (longest_solve),
+    .test_rounds       (test_rounds),
+    .test_shift_rounds (test_shift_rounds),
+    .test_shift_words  (test_shift_words)
   );
 
   // ==========================================================================
@@ -100,6 +111,10 @@ module narmada_tb;
   real   clock_high;
   real   smp_period = smp_nominal;
   real   smp_high   = 0.0;
+  logic  clock_enabled      = 1;
+  logic  clock_parked       = 0;
+  logic  port_clock_enabled = 1;
+  logic  port_clock_parked  = 0;
 
   task automatic read_options();
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -112,8 +127,14 @@ module narmada_tb;
     clock_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
   endtask
 
+  // A stopped clock parks low at the end of its period.
   task automatic run_clock();
     forever begin
+      if (!clock_enabled) begin
+        clock_parked = 1;
+        wait (clock_enabled);
+        clock_parked = 0;
+      end
       #(clock_high * 1ns);
       clk = 1;
       #((period_ns - clock_high) * 1ns);
@@ -129,6 +150,11 @@ module narmada_tb;
 
     #(smp_offset * 1ns);
     forever begin
+      if (!port_clock_enabled) begin
+        port_clock_parked = 1;
+        wait (port_clock_enabled);
+        port_clock_parked = 0;
+      end
       high_now = smp_high;
       smp_clk = 1;
       #(((high_now > 0.0) ? high_now : smp_period / 2.0) * 1ns);
@@ -160,6 +186,10 @@ module narmada_tb;
 
     if (test_name == "workload")
       $display("FIGURE solve_cycles %0d", longest_solve);
+
+    if (test_rounds > 0)
+      $display("test modes: %0d rounds, %0d of them in shift, %0d drive words taken after shift rounds",
+               test_rounds, test_shift_rounds, test_shift_words);
 
     total = player_errors + checker_errors;
     $display("run %s: %0d drive words of %0d expected, %0d frames, %0d ns simulated, %0d errors",
@@ -208,6 +238,11 @@ module narmada_tb;
         4'h6: total += 20000.0 * real'(word[15:0]) + 20000.0;
         4'h8: total += 200000.0;
         4'h9: period = real'(word[15:0]) / 1000.0;
+        4'hB: begin
+          total += power_on_reset + 2.0 * clock_pause;
+          period = smp_nominal;
+        end
+        4'hC: total += smp_nominal;
         default: total += 0.0;
       endcase
     end
@@ -257,12 +292,68 @@ module narmada_tb;
     port_previous_valid = valid;
   endtask
 
+  // In the test modes smp_clk is stopped and each word takes one 40 ns round,
+  // driven with the scan inputs. smp_data[15:8] stay at their level from the
+  // entry, and an idle cycle leaves smp_data as it is.
+  logic [7:0] held_high = '0;
+
   task automatic port_cycle(input logic valid, input logic [15:0] data);
-    @(posedge smp_clk);
-    #(smp_period * drive_fraction * 1ns);
-    smp_valid = valid;
-    smp_data = data;
+    if (test_mode) begin
+      @(posedge drv_clk);
+      #(scan_input_time * 1ns);
+      if (valid && data[15:8] != held_high)
+        fail($sformatf("port word 0x%04h moves smp_data[15:8] from 0x%02h in a test mode", data, held_high));
+      smp_valid = valid;
+      if (valid)
+        smp_data = data;
+    end else begin
+      @(posedge smp_clk);
+      #(smp_period * drive_fraction * 1ns);
+      smp_valid = valid;
+      smp_data = data;
+    end
     follow_port(valid, data);
+  endtask
+
+  // Test mode entry
+  // rst_n asserts with the clocks running, so that every reset acts as in a
+  // pin reset. test_mode and the scan clock period are set with the clocks
+  // stopped, and rst_n is released before they start again, because in the
+  // test modes every reset follows rst_n directly.
+  task automatic enter_test_mode(input logic [7:0] high);
+    if (test_mode)
+      fail("test mode entered twice");
+    smp_valid = 0;
+    smp_data = {high, 8'h00};
+    held_high = high;
+    rst_n = 0;
+    if (port_previous_valid)
+      burst_dropped = 1;
+    port_previous_valid = 0;
+    #(power_on_reset * 1ns);
+
+    clock_enabled = 0;
+    port_clock_enabled = 0;
+    wait (clock_parked && port_clock_parked);
+    test_mode = 1;
+    scan_en = 0;
+    period_ns = test_period;
+    clock_high = test_period / 2.0;
+    #(clock_pause * 1ns);
+    rst_n = 1;
+    #(clock_pause * 1ns);
+    clock_enabled = 1;
+  endtask
+
+  // scan_en moves with the scan inputs, 10 ns after a rising edge of drv_clk
+  task automatic move_scan_enable(input logic level);
+    if (!test_mode)
+      fail("scan_en moved outside the test modes");
+    @(posedge drv_clk);
+    #(scan_input_time * 1ns);
+    scan_en = level;
+    smp_valid = 0;
+    follow_port(1'b0, smp_data);
   endtask
 
   task automatic pulse_bist(input int length);
@@ -357,6 +448,10 @@ module narmada_tb;
           else
             smp_high = real'(word[15:0]) / 1000.0;
         end
+
+        4'hB: enter_test_mode(word[15:8]);
+
+        4'hC: move_scan_enable(word[0]);
 
         default: fail($sformatf("stimulus word %0d (0x%08h) is not an event", index, word));
       endcase
