@@ -413,7 +413,8 @@ class Stimulus:
                          % counts['masked_frames'])
             lines.append('a memory clear may still run.')
         if self.chip.test_mode:
-            lines.append('Masked: the low byte of every word of the frames sent in a test mode.')
+            lines.append('Masked: the low byte of every word of a frame sent in a test mode, and every')
+            lines.append('word from the first shift round on.')
         with open(os.path.join(directory, 'case.txt'), 'w') as handle:
             handle.write('\n'.join(lines) + '\n')
         return summary
@@ -833,19 +834,16 @@ def run_reset_pin():
     stimulus.settle_after_reset()
     stimulus.frames(3)
 
-    # Test modes: a frame in capture, in shift and in capture again. The
-    # drive frame of each comes about 146 rounds after its last word, so
-    # scan_en moves 150 rounds after the frame, while its words are sent.
+    # Test modes: a frame in capture, whose drive frame comes about 146
+    # rounds after its last word. scan_en rises 156 rounds after it, so that
+    # shift begins in the middle of the drive frame.
     stimulus.idle_until(stimulus.chip.last_commit + model.DRIVE_BUSY)
     stimulus.test_entry(SAMPLES >> 8)
     stimulus.idle(20)
-    for level in (1, 0, None):
-        stimulus.idle_until(stimulus.chip.last_test_frame + model.TEST_FRAME_GAP)
-        stimulus.test_frame(SAMPLES >> 8)
-        stimulus.idle(150)
-        if level is not None:
-            stimulus.scan_enable(level)
-    stimulus.idle(50)
+    stimulus.test_frame(SAMPLES >> 8)
+    stimulus.idle(156)
+    stimulus.scan_enable(1)
+    stimulus.idle(100)
     stimulus.end()
     return stimulus, [
         'Order 0 adapts to nonzero amplitudes, then rst_n is pulsed for 200 ns: inside a REGISTER',
@@ -858,10 +856,10 @@ def run_reset_pin():
         'rst_n, and the chip locks and adapts again from zero amplitudes. A last rst_n is followed by',
         'a COMMIT and a SAMPLES frame at a port clock of 7 ns, so that the frame reports the memory',
         'clear still running and the commit still held (no active or ready order).',
-        'Then rst_n is pulsed once more with test_mode raised and the core clock at 10 ns, and one',
-        'SAMPLES frame is sent in capture, one in shift and one in capture again, with smp_data[15:8]',
-        'held at 0x10. scan_en moves while the drive frames of the first two are sent, and the drive',
-        'frames are compared on drv_valid and drv_data[15:8].',
+        'Then rst_n is pulsed once more with test_mode raised and the core clock at 10 ns, a SAMPLES',
+        'frame is sent in capture with smp_data[15:8] held at 0x10, and scan_en rises while its drive',
+        'frame is sent. Its words are compared on drv_valid and drv_data[15:8] up to the first shift',
+        'round, and the drive port must then move on the edges of group 3 alone.',
     ]
 
 

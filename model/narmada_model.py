@@ -328,6 +328,7 @@ class Chip:
         self.port_high = 0
         self.core_ns = CORE_NS
         self.test_mode = False
+        self.shifted = False
         self.held_high = 0
         self.last_test_frame = -1e9
         self.fifo_level = 0.0
@@ -746,7 +747,9 @@ class Chip:
         self.clear_sure_until = self.time + TEST_CLEAR
 
     # scan_en changes with the port idle, and the round after the change has
-    # no group pulses, so the chip takes no word from this cycle.
+    # no group pulses, so the chip takes no word from this cycle. The scan
+    # chains of a layout netlist move every register in shift, so no frame is
+    # predicted after it.
     def _scan_enable(self):
         if not self.test_mode:
             raise TimingHazard('scan_en moved outside the test modes')
@@ -754,6 +757,7 @@ class Chip:
             raise TimingHazard('scan_en moved inside a burst')
         self._drain(self.port_step)
         self.time += self.port_step
+        self.shifted = True
 
     def _cut_burst(self, now):
         header = self.burst.words[0][1]
@@ -843,6 +847,8 @@ class Chip:
 
     def _commit_frame(self, when, data):
         self._core_access(when, frame=True)
+        if self.shifted:
+            raise TimingHazard('frame after shift, which scan chains would have moved')
         if self.test_mode:
             if when - self.last_test_frame < TEST_FRAME_GAP:
                 raise TimingHazard('SAMPLES frames closer than %d rounds in a test mode' % TEST_FRAME_GAP)

@@ -25,7 +25,7 @@ module drive_checker (
   output int          longest_solve,
   output int          test_rounds,
   output int          test_shift_rounds,
-  output int          test_shift_words
+  output int          test_shift_moves
 );
   timeunit 1ns;
   timeprecision 1ps;
@@ -364,19 +364,21 @@ module drive_checker (
   round_type previous_round = ROUND_CAPTURE;
   logic      shift_setting  = 0;
   logic      change_due     = 0;
+  logic      unjudged       = 0;
   int        rounds         = 0;
   int        shift_rounds   = 0;
-  int        shift_words    = 0;
+  int        shift_moves    = 0;
 
   assign test_rounds       = rounds;
   assign test_shift_rounds = shift_rounds;
-  assign test_shift_words  = shift_words;
+  assign test_shift_moves  = shift_moves;
 
   always @(negedge rst_n) begin
     round_kind = ROUND_CAPTURE;
     previous_round = ROUND_CAPTURE;
     shift_setting = 0;
     change_due = 0;
+    unjudged = 0;
   end
 
   function automatic real group_edge(input round_type kind);
@@ -393,19 +395,25 @@ module drive_checker (
     rounds++;
     if (round_kind == ROUND_SHIFT)
       shift_rounds++;
+
+    // A layout netlist shifts its chains here, while the RTL runs on, so the
+    // words from the first shift round to the next reset are not judged.
+    if (round_kind == ROUND_SHIFT && !unjudged) begin
+      unjudged = 1;
+      expected_count = received_count;
+    end
   endtask
 
   // ==========================================================================
   // Drive port monitor
   // ==========================================================================
-  int idle_cycles = 0;
+  int          idle_cycles = 0;
+  logic [15:0] last_word   = '0;
 
   // drv_clk may stop while rst_n is low
   always @(negedge rst_n)
     drive_reset();
 
-  // A word is taken once for every pulse of the drive domain's clock, so the
-  // rise that ends a round without pulses takes none in the test modes.
   always @(posedge drv_clk) begin
     logic [15:0] word;
 
@@ -431,17 +439,18 @@ module drive_checker (
       if (sampled_valid === 1'b1 && settled)
         report("drv_valid high while rst_n is low");
       drive_reset();
-    end else if (test_mode === 1'b1 && previous_round == ROUND_QUIET) begin
-      // the word of the round before it, already taken
+    end else if (unjudged) begin
+      if (previous_round == ROUND_SHIFT && {sampled_valid, word[15:8]} !== {previous_valid, last_word[15:8]})
+        shift_moves++;
+      idle_cycles = 0;
     end else if (sampled_valid === 1'b1) begin
       drive_word(word);
       idle_cycles = 0;
-      if (test_mode === 1'b1 && previous_round == ROUND_SHIFT)
-        shift_words++;
     end else begin
       drive_idle();
     end
     previous_valid = sampled_valid === 1'b1;
+    last_word = word;
   end
 
   // ==========================================================================

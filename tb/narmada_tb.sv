@@ -74,7 +74,7 @@ module narmada_tb;
   int   longest_solve;
   int   test_rounds;
   int   test_shift_rounds;
-  int   test_shift_words;
+  int   test_shift_moves;
 
   drive_checker u_checker (
     .clk            (clk),
@@ -99,7 +99,7 @@ module narmada_tb;
     .longest_solve  (longest_solve),
     .test_rounds       (test_rounds),
     .test_shift_rounds (test_shift_rounds),
-    .test_shift_words  (test_shift_words)
+    .test_shift_moves  (test_shift_moves)
   );
 
   // ==========================================================================
@@ -187,9 +187,13 @@ module narmada_tb;
     if (test_name == "workload")
       $display("FIGURE solve_cycles %0d", longest_solve);
 
+    // The drive port held a word of a frame when shift began, so it must move
+    // on group 3's pulses whether the chains shift or the RTL runs on.
     if (test_rounds > 0)
-      $display("test modes: %0d rounds, %0d of them in shift, %0d drive words taken after shift rounds",
-               test_rounds, test_shift_rounds, test_shift_words);
+      $display("test modes: %0d rounds, %0d of them in shift, %0d drive port moves in shift",
+               test_rounds, test_shift_rounds, test_shift_moves);
+    if (test_shift_rounds > 0 && test_shift_moves == 0)
+      fail($sformatf("drive port still through %0d shift rounds", test_shift_rounds));
 
     total = player_errors + checker_errors;
     $display("run %s: %0d drive words of %0d expected, %0d frames, %0d ns simulated, %0d errors",
