@@ -227,8 +227,11 @@ drive port still in shift (mutant 14)          "drive port still through 638 shi
   RTL bench. It is left to the scan simulation of the netlist, which checks
   every flop at its own group's edge.
 * The sign-off gate simulation was not run, as the branch has no netlist of
-  its own. The test-mode section alone was run on the r13 final netlist, and
-  the whole ``reset_pin`` run on that netlist was not repeated.
+  its own. On the r13 final netlist the test-mode section alone passed from
+  three starts, and the whole ``reset_pin`` run from one random start
+  (``run reset_pin: 19486 drive words of 19486 expected, 749 frames``, 0
+  errors, 17 drive port moves in shift). The synthesis netlist was not
+  simulated.
 * After ``rst_n`` is released in a test mode, the first core clock edge
   pulses every group once, because the group enables leave reset open. This
   comes before the first rise of ``drv_clk`` and is not judged by the bench.
