@@ -246,6 +246,19 @@ class Stimulus:
             return self.jitter.randrange(6000, 9000)
         return self.jitter.randrange(11000, 34000)
 
+    def test_entry(self, high):
+        self.emit((model.EVENT_TEST_ENTRY << 28) | (high << 8))
+
+    def scan_enable(self, level):
+        self.emit((model.EVENT_SCAN_ENABLE << 28) | level)
+
+    # In the test modes smp_data[15:8] stay at the level set on entry and only
+    # the scan inputs, smp_data[7:0], carry data.
+    def test_frame(self, high):
+        words = [(high << 8) | self.rng.randrange(256) for _ in range(33)]
+        self.port_words(words)
+        self.idle(1)
+
     def marker(self, code):
         self.emit((model.EVENT_MARKER << 28) | code)
 
@@ -399,6 +412,9 @@ class Stimulus:
             lines.append('Masked: status word 0 bit 5 (memory clear done) in %d frames committed while'
                          % counts['masked_frames'])
             lines.append('a memory clear may still run.')
+        if self.chip.test_mode:
+            lines.append('Masked: the low byte of every word of a frame sent in a test mode, and every')
+            lines.append('word from the first shift round on.')
         with open(os.path.join(directory, 'case.txt'), 'w') as handle:
             handle.write('\n'.join(lines) + '\n')
         return summary
@@ -817,6 +833,17 @@ def run_reset_pin():
     stimulus.port_clock(40000)
     stimulus.settle_after_reset()
     stimulus.frames(3)
+
+    # Test modes: a frame in capture, whose drive frame comes about 146
+    # rounds after its last word. scan_en rises 156 rounds after it, so that
+    # shift begins in the middle of the drive frame.
+    stimulus.idle_until(stimulus.chip.last_commit + model.DRIVE_BUSY)
+    stimulus.test_entry(SAMPLES >> 8)
+    stimulus.idle(20)
+    stimulus.test_frame(SAMPLES >> 8)
+    stimulus.idle(156)
+    stimulus.scan_enable(1)
+    stimulus.idle(100)
     stimulus.end()
     return stimulus, [
         'Order 0 adapts to nonzero amplitudes, then rst_n is pulsed for 200 ns: inside a REGISTER',
@@ -829,6 +856,10 @@ def run_reset_pin():
         'rst_n, and the chip locks and adapts again from zero amplitudes. A last rst_n is followed by',
         'a COMMIT and a SAMPLES frame at a port clock of 7 ns, so that the frame reports the memory',
         'clear still running and the commit still held (no active or ready order).',
+        'Then rst_n is pulsed once more with test_mode raised and the core clock at 10 ns, a SAMPLES',
+        'frame is sent in capture with smp_data[15:8] held at 0x10, and scan_en rises while its drive',
+        'frame is sent. Its words are compared on drv_valid and drv_data[15:8] up to the first shift',
+        'round, and the drive port must then move on the edges of group 3 alone.',
     ]
 
 
