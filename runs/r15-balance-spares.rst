@@ -133,7 +133,33 @@ The group trees now carry 4,244 to 4,323 sinks each, against 2,471 to
 6 Sign-off and the macro outputs
 ================================
 
-The sign-off command's electrical check failed on seven read data pins::
+The whole sign-off command ran on this build for 130 minutes on 8 jobs and
+ended as below. Every other check passed, among them drc (main decks, 0
+markers), lvs (25 of 25), ir, power, gatesim, slack and mutants::
+
+    FAIL  electrical   25 of 37 items passed, 2446 s
+    OPEN  routing      5 of 6 items passed, 6594 s
+    PASS  lvs          25 of 25 items passed, 7820 s
+    SIGNOFF FAIL narmada (not signed off): 27 passed; failed: electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+The routing check's top layer is the ``tool:`` row of the pending list, as in
+r13. The run was started with ``--record``, but its record was not kept,
+because the run failed and the layout is not a release: ``runs/signoff.csv``
+stays release 1.0's. The figures it printed are below.
+
+=========================  ====================  ====================
+Figure                     r13                   r15
+=========================  ====================  ====================
+cells after synthesis      98,270                98,530
+cell area                  2.035 mm2             2.052 mm2
+wire length                8.59 m                8.79 m
+power, workload            96.05 mW              96.56 mW
+setup / hold slack         +0.109 / +0.085 ns    +0.234 / +0.061 ns
+solve length               3,949 cycles          3,949 cycles
+mutants, all / control     26 of 30 / 18 of 20   26 of 30 / 18 of 20
+=========================  ====================  ====================
+
+The electrical check failed on seven read data pins::
 
     fail capacitance/func/slow_1p08V_125C: 7 pins over; worst u_core.u_ch0.u_macro/A_DOUT[8] 177.4 fF (at most 64), u_core.u_ch0.u_macro/A_DOUT[12] 173.4 fF (at most 64)
 
@@ -159,18 +185,38 @@ Figure                     r13                   r15                   r15 with 
                                                                        macro buffers
 =========================  ====================  ====================  ====================
 pins over 64 fF            0                     7 (up to 177.4 fF)    0
-setup slack (sign-off)     +0.109 ns             passed                +0.234 ns
-hold slack (sign-off)      +0.085 ns             passed                +0.061 ns
+setup slack (sign-off)     +0.109 ns             +0.234 ns             +0.234 ns
+hold slack (sign-off)      +0.085 ns             +0.061 ns             +0.061 ns
 =========================  ====================  ====================  ====================
 
-7 Not run or open
+7 Timed netlist simulations
+===========================
+
+The timed runs (``make netsim-timed netsim-timed-negative``, four threads)
+ran on this build's final netlist and SDF after the sign-off command had
+ended its timing checks. Every run passed with no timing-check violation,
+and every negative run failed as it must. They took 49 minutes in all on a
+loaded machine.
+
+=====================  ==================  ==================
+Run                    slow                fast
+=====================  ==================  ==================
+shift                  pass, 172 s         pass, 195 s
+capture                pass, 481 s         pass, 467 s
+BIST, clean and fault  pass, 72 s          pass, 51 s
+early strobe, shift    failed, 186 s       failed, 159 s
+early strobe, capture  failed, 514 s       failed, 499 s
+BIST, clock too fast   failed, 23 s        failed, 4 s
+=====================  ==================  ==================
+
+8 Not run or open
 =================
 
 The whole sign-off command has not judged the layout with the macro buffers,
-and release 1.1 (``make signoff`` from a clean checkout, then its record and
+whose electrical and slack checks alone passed, and release 1.1 (``make signoff`` from a clean checkout, then its record and
 release runs) has not been built. A drc run with the extra rules
 (``make drc-extra``) on this layout was stopped after an hour, when memory ran
 short beside the whole sign-off run, so the extra rules have not judged a
-layout since r12. The timed netlist simulations ran on this layout while
-this record was written, and the own checks in ``make signoff`` run them from
-now on.
+layout since r12. The own checks in ``make signoff`` run the timed
+simulations from now on. The bench's new test-mode section (mutant 14) came
+after this run, so its mutant figures are the old bench's.

@@ -154,10 +154,11 @@ means the figure was not produced at that stage.
      - stagger groups balanced (RTL), spare cells; inner east column
        turned (tried beside it); ECO buffers on far macro outputs (tried in
        a second build)
-     - GDS; own checks; whole sign-off (record in ``r15-balance-spares``)
-     - +0.31 (flow); +0.408 (ECO, extracted)
+     - GDS; own checks pass; whole sign-off, SIGNOFF FAIL (electrical, 7
+       macro pins), passing alone with the ECO buffers
+     - +0.31 (flow); +0.234 (sign-off)
      - 0
-     - +0.11 (flow)
+     - +0.11 (flow); +0.061 (sign-off)
      - 0 (turned column: 0, tightest area 111 %)
      - 0 router
      - 2.05
