@@ -82,15 +82,63 @@ if {$names ne $ports} {
 # ---------------------------------------------------------------- parasitics
 # Every driver of the netlist must be annotated by each SPEF. The extraction
 # also names the pins of the antenna diodes and bond pads, which the netlist
-# without physical-only cells lacks, so the reader warns of those.
+# without physical-only cells lacks, so the reader warns of those. A spare
+# cell's output is left open and has no wire to extract, so such a driver is
+# counted apart, and only when its net has no other pin.
+proc open_spare_output {name} {
+    global block
+    if {![string match spare_* $name]} {
+        return 0
+    }
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+        return 0
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] == 1}]
+}
+
 foreach spef $::env(VIEW_SPEFS) {
     read_spef $spef
-    with_output_to_variable annotation {report_parasitic_annotation}
-    regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-    regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-    puts "[file tail $spef]: $unannotated drivers unannotated, $partial partially"
-    if {$unannotated || $partial} {
-        fault "[file tail $spef] leaves $unannotated drivers unannotated and $partial partially"
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        fault "[file tail $spef]: the annotation report is not understood"
+        continue
+    }
+    set listed 0
+    set spare 0
+    set section none
+    foreach line [split $annotation \n] {
+        set line [string trim $line]
+        if {[regexp {^Found \d+ unannotated drivers} $line]} {
+            set section open
+            continue
+        }
+        if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+            set section partial
+            continue
+        }
+        if {$section ne "open" || $line eq ""} {
+            continue
+        }
+        incr listed
+        if {[open_spare_output $line]} {
+            incr spare
+        } elseif {$listed - $spare <= 5} {
+            fault "[file tail $spef] leaves $line unannotated"
+        }
+    }
+    if {$listed != $unannotated} {
+        fault "[file tail $spef]: $unannotated unannotated drivers counted, $listed listed"
+    }
+    set others [expr {$unannotated - $spare}]
+    puts "[file tail $spef]: $others drivers unannotated, $partial partially, $spare open spare cell outputs apart"
+    if {$others || $partial} {
+        fault "[file tail $spef] leaves $others drivers unannotated and $partial partially"
     }
 }
 
