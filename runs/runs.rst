@@ -162,3 +162,13 @@ means the figure was not produced at that stage.
      - 0 (turned column: 0, tightest area 111 %)
      - 0 router
      - 2.05
+   * - r16
+     - release 1.1: make signoff from a clean checkout of 8ce4f31, then
+       the release bars and the extra-rule DRC on the same build
+     - GDS; own checks pass; SIGNOFF OPEN (routing top layer, tool row)
+     - +0.234 (sign-off)
+     - 0
+     - +0.061 (sign-off)
+     - 0
+     - 0 router; 0 deck markers; LVS clean
+     - 2.05
