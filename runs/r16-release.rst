@@ -118,8 +118,19 @@ score, since the DRC run had run for two hours and the release run could
 start again, so the kernel stopped the release run after 2,840 s. The 19 checks that had ended by then had all passed, lock, bench,
 coverage, equiv, electrical and slack among them.
 
-The second attempt (``-j 6``) started at 22:56 with the DRC run still going.
-It had not ended at the commit of this record.
+The second attempt (``-j 6``) started at 22:56 with the DRC run still going
+and took 136 minutes. It passed 29 checks, among them the record check,
+which compared 18 figures with the record of section 3, and failed one::
+
+    FAIL  routing      5 of 6 items passed, 7843 s
+        fail top_layer: 46 nets above Metal5: bist_done on TopMetal2 at 3903.000 1888.000 um, ...
+    PASS  lvs          25 of 25 items passed, 6720 s
+    PASS  drc          3 of 3 items passed, 6820 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL narmada (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
+
+Under the release bars an open item fails, so the routing check's ``tool:``
+row fails here, as in release 1.0 (run r14). Nothing else failed.
 
 5 DRC with the extra rules
 ==========================
@@ -138,8 +149,12 @@ commit of this record found no marker::
     extra4: Number of DRC errors for maximum rule set: 0  (6,837 s)
     extra5: Number of DRC errors for maximum rule set: 0  (2,148 s)
 
-The density part (2,984 s), and the main deck's front and wells parts, had
-ended too. Part extra0 and the main deck's back part were still running.
+The density part (2,984 s) and the main deck's front, wells and back parts
+(1,333, 1,444 and 1,761 s) ended too. Part extra0, 181 rules from the nwell
+rules on, had run for three and a half hours without an end when this record
+was written, so the run is not complete and gives no verdict yet. The kit's
+extra rules have therefore not judged the whole release GDS. Every part
+that ended found no marker.
 
 6 Hand-off views
 ================
@@ -200,5 +215,9 @@ setup slack is the functional solver path at +0.234 ns.
 =================
 
 The routing check's top layer stays open as the ``tool:`` row of the pending
-list, with the own check ``signal-layers`` standing in. The release run and
-the extra-rule DRC had not ended at the commit of this record.
+list, with the own check ``signal-layers`` standing in, and fails under the
+release bars. The extra-rule DRC of section 5 has not ended: part extra0 of
+the deck is still to give its verdict on the release GDS, and its run needs
+a machine without another sign-off run beside it. The doc pictures are those
+of the first r15 build, which differs from this layout by the seven macro
+output buffers.

@@ -165,7 +165,8 @@ means the figure was not produced at that stage.
    * - r16
      - release 1.1: make signoff from a clean checkout of 8ce4f31, then
        the release bars and the extra-rule DRC on the same build
-     - GDS; own checks pass; SIGNOFF OPEN (routing top layer, tool row)
+     - GDS; own checks pass; SIGNOFF OPEN (routing top layer, tool row);
+       release bars SIGNOFF FAIL (the same row); extra-rule DRC not ended
      - +0.234 (sign-off)
      - 0
      - +0.061 (sign-off)
