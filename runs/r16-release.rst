@@ -178,6 +178,10 @@ With one logic net cut out of the slow SPEF it failed, as it must::
 
     FAULT cut.spef leaves u_core.u_cfg_regs.harm\[23\]$_DFFE_PN1P_/Q unannotated
 
+The README's whole-chip picture and the density picture
+(``doc/img/chip.png``, ``density.png``) were drawn again from this build's
+final layout with ``make doc-pictures``.
+
 7 Before and after
 ==================
 
@@ -218,6 +222,4 @@ The routing check's top layer stays open as the ``tool:`` row of the pending
 list, with the own check ``signal-layers`` standing in, and fails under the
 release bars. The extra-rule DRC of section 5 has not ended: part extra0 of
 the deck is still to give its verdict on the release GDS, and its run needs
-a machine without another sign-off run beside it. The doc pictures are those
-of the first r15 build, which differs from this layout by the seven macro
-output buffers.
+a machine without another sign-off run beside it.
