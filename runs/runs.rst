@@ -173,3 +173,14 @@ means the figure was not produced at that stage.
      - 0
      - 0 router; 0 deck markers; LVS clean
      - 2.05
+   * - r17
+     - none; the extra-rule DRC alone and the routing check again, on the
+       release 1.1 build
+     - DRC with the extra rules, part extra0 not ended after 4 h 54 min;
+       routing check OPEN (the same tool row)
+     - --
+     - --
+     - --
+     - --
+     - 0 markers in every part that ended
+     - 2.05
