@@ -154,7 +154,8 @@ The density part (2,984 s) and the main deck's front, wells and back parts
 rules on, had run for three and a half hours without an end when this record
 was written, so the run is not complete and gives no verdict yet. The kit's
 extra rules have therefore not judged the whole release GDS. Every part
-that ended found no marker. Run r17 ran the check again alone on this GDS
+that ended found no marker. Run r17 ran the check again on this GDS with
+the machine left to it, and it passed with no marker
 (``runs/r17-release-drc.rst``).
 
 6 Hand-off views

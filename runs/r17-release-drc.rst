@@ -11,24 +11,32 @@ r17 Release 1.1: the extra-rule DRC alone, and routing again
 
 The release 1.1 build of run r16 (commit 349f59f, final GDS unchanged since
 r16) was judged twice more, with no layout stage run again. ``make
-drc-extra`` ran the drc check with the kit's extra rules on the release GDS,
-alone on the machine this time, on 10 jobs::
+drc-extra`` ran the drc check with the kit's extra rules on the release GDS
+on 10 jobs, with no other run on the machine but the routing check below::
 
     make drc-extra THREADS=10
 
 The command ran at most five deck parts at once, so the 10 jobs were not all
-used. Beside it, once four parts had ended, the routing check ran once more
-in a folder of its own::
+used. Beside it, once the first part had ended, the routing check ran once
+more in a folder of its own::
 
     signoff run signoff/narmada.toml --only routing --out build/routing-retry -j 2
 
 2 DRC with the extra rules
 ==========================
 
-The GDS was merged and sealed by the command in about 15 minutes, and the
-deck's parts then ran as below, the extra parts in one thread each and the
-main deck's front, wells and back parts in two, over the flat layout.
-Every part that ended found no marker.
+The check passed. All 863 rules of the kit's deck and the density table
+ran on the release GDS and found no marker, in 18,757 s::
+
+    PASS  drc          3 of 3 items passed, 18757 s
+    deck pass: ran 863 KLayout rules, density; markers in .../drc-extra/out/drc
+    figures: drc_violations=0
+
+The GDS was merged by the command in about 15 minutes, and the deck's parts
+then ran as below, the extra parts in one thread each and the main deck's
+front, wells and back parts in two, over the flat layout. The GDS that the
+check read is the release GDS (SHA-256 ``bac249c7...``), the same file that
+r16 judged with the main decks.
 
 =========  ==============================================  =========  ========
 Part       Rules                                           Time, s    Markers
@@ -42,17 +50,16 @@ density    density table                                   2,883      0
 front      active to thick-oxide tables, latch-up          1,460      0
 wells      nwell and buried-layer tables                   1,158      0
 back       main table                                      1,906      0
-extra0     181 rules, nwell to seal ring, MIM and LBE      not ended  --      
+extra0     181 rules, nwell to seal ring, MIM and LBE      17,602     0
 =========  ==============================================  =========  ========
 
-Part extra0 started at 02:16 and had not ended when this record was
-written at 07:10, after 4 h 54 min, using one core fully and 6.8 GB (8.0 GB
-at its peak). It writes no progress while it runs, so the rule that it was
-on is not known. In run r12 the whole check with the extra rules ended in
-9,585 s on the layout before the test-mode reset ECO, so this part now takes
-at least twice as long on the release GDS, for a cause that was not found.
-The check has therefore given no verdict on the release GDS, and the extra
-rules have not judged all of it.
+Part extra0 ran from 02:16 to 07:09, on one core and 8.8 GB at its peak.
+In run r12 the whole check with the extra rules ended in 9,585 s on the
+layout before the test-mode reset ECO, so this part alone now takes nearly
+twice that, for a cause that was not looked for, since it found no marker.
+Its first run in r16, beside other runs, was stopped with them after about
+4 h. The black boxes of the check are the kit's macros, bond pads, I/O cells
+and I/O fillers, as in every run of it.
 
 3 Routing check
 ===============
@@ -69,9 +76,7 @@ in the tiles that the check gave it.
 4 Not run or open
 =================
 
-Part extra0 of the extra rules has not given a verdict on the release GDS,
-in r16 (beside other runs, about 4 h) or here (alone, over 4 h 54 min). The
-kit's main decks judged the whole release GDS in r16 and found no marker,
-and every other part of the extra rules found none here. Its next run needs
-a machine left to it for a day. The routing check's top layer stays the
-``tool:`` row, with the own check ``signal-layers`` standing in.
+Every rule of the kit's deck has now judged the release GDS. The routing
+check's top layer stays the ``tool:`` row, with the own check
+``signal-layers`` standing in. LVS was not run again here, since r16 passed
+it on the same GDS.

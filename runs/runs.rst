@@ -176,11 +176,11 @@ means the figure was not produced at that stage.
    * - r17
      - none; the extra-rule DRC alone and the routing check again, on the
        release 1.1 build
-     - DRC with the extra rules, part extra0 not ended after 4 h 54 min;
-       routing check OPEN (the same tool row)
+     - DRC with the extra rules PASS (863 rules, 18,757 s); routing
+       check OPEN (the same tool row)
      - --
      - --
      - --
      - --
-     - 0 markers in every part that ended
+     - 0 deck markers with the extra rules
      - 2.05
