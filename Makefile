@@ -100,6 +100,7 @@ include flow/route.mk
 include scripts/checks.mk
 include scripts/views.mk
 include tests/netlist.mk
+include eco/eco1.mk
 
 .PHONY: clock-report test-timing
 
