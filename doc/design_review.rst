@@ -4,9 +4,11 @@ Narmada-ANC design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, each working concrete cases through it. A second
-set of cases was later found by reading the plan. Every case that held is
-listed below with its fix and the test or run that covers it. Severity is
-critical (the chip cannot work), major (a function or target fails) or minor.
+set of cases was later found by reading the plan, a third in the release 1.0
+layout, and a fourth in the review of ECO 1 before the specification was
+edited. Every case that held is listed below with its fix and the test or
+run that covers it. Severity is critical (the chip cannot work), major (a
+function or target fails) or minor.
 
 1 First review
 ==============
@@ -205,3 +207,113 @@ led to a change after RTL freeze, which the README's freeze section lists.
      - Timed netlist simulations (``make netsim-timed``), passing on the
        release 1.0 layout (run r15, timed simulations); ``make signoff``
        runs them.
+
+4 Review of ECO 1
+=================
+
+ECO 1 makes release 1.2 from the release 1.1 layout in the metal layers
+alone. It adds the tach mute (specification, section 11.2). An independent
+review read its plan and RTL patch against the requirements and release 1.1
+as documented, its RTL and its final database, before the specification was
+edited. The cycle figures in the specification's mute rules are the
+review's, from that reading and a short simulation of the tracker,
+resampler and angle buffers. Items E1-1, E1-2 and E1-4 held as planned, and
+their rows give the case that each guards against.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1-1
+     - A revolution measured under the mute and averaged into ``u_err``
+       after the clear would bias the next solve. The review worked the
+       alarm's own mark, an extraction running at the mark, a pending
+       request and a revolution that starts under the mute and ends after
+       the clear.
+     - major
+     - The alarm sets both lost flags of the angle buffers while it is
+       present, as a BIST hold does, so each of these revolutions is dropped
+       at its extraction request (specification, section 5). The one gap
+       left is E1-7.
+     - Bench runs ``mute_average`` and ``mute_play``.
+   * - E1-2
+     - With ``tach`` high as a reset ends, or a tach edge before the first
+       frame commit, the first counted revolution is short and raises the
+       ``tach`` alarm, so the drive stays at zero after start-up until a
+       clear. A clear in the same ``CTRL`` word as ``rst_core`` acts before
+       the core leaves reset.
+     - major
+     - No change. Every start-up alarm comes before lock is first reported,
+       so the host clears the alarms once lock is reported after each reset,
+       ``CTRL.rst_core`` included (specification, section 11.3).
+     - Bench runs ``mute_startup`` (both triggers and the host's clear)
+       and ``mute_reset``.
+   * - E1-3
+     - A ``CTRL.clear`` sent directly after the SAMPLES packet of the frame
+       that raised a ``tach`` alarm removes the alarm before any status
+       packet shows it. The tracker locks again two revolutions later and
+       the drive plays, as in release 1.1.
+     - major
+     - No change, because the requirement has ``CTRL.clear`` clear every
+       alarm. The review's proposal, to let a clear remove the ``tach``
+       alarm only while the tracker is locked, was not taken. The
+       specification gives the window and the host rule: a fall of lock
+       with no ``tach`` alarm reported is handled as a ``tach`` alarm
+       (section 11.3).
+     - Bench run ``mute_clear_window``.
+   * - E1-4
+     - The specification and the interface description stated the release
+       1.1 rules in every section that the mute touches, and did not say
+       that the mute survives ``CTRL.rst_core``.
+     - minor
+     - The review came before the specification was edited. Both documents
+       now describe release 1.2.
+     - This table.
+   * - E1-5
+     - The plan put the solve-start multiplexer in spare group 56, about
+       320 um from the AND gate that forms the start condition, which added
+       about 650 um of wire and a multiplexer to a path with 2.14 ns of
+       slack. Timing still closed, but the plan's timing statement was
+       wrong.
+     - minor
+     - The ECO script uses the multiplexer of spare group 57, beside that
+       gate.
+     - Run r18 (ECO 1 layout and sign-off), electrical and timing checks.
+   * - E1-6
+     - The ``tach`` alarm bit (``alarms[3]`` in ``cfg_regs``) has four
+       loads, and the plan added five. A fanout of 9
+       fails the limit of 8 that the constraints of every mode set, so the
+       sign-off electrical check would fail.
+     - major
+     - The ECO script drives the three lost-flag pins in spare group 54
+       through that group's buffer, so the alarm bit drives 7 pins.
+     - Run r18 (ECO 1 layout and sign-off), electrical and timing checks.
+   * - E1-7
+     - A clear that reaches the alarm register after a muted mark frame's
+       commit, but before point 0 of the new revolution is written, lets
+       that revolution be extracted, although the plan dropped every
+       revolution that saw the alarm.
+     - minor
+     - No RTL change. The specification states the rule as built
+       (section 5) and gives an optional host spacing (section 11.3).
+     - Specification wording; no bench case.
+   * - E1-8
+     - The plan's argument that taking the alarm at the frame commit gives
+       the same samples as taking it with the lock state overstated the
+       time from a frame to the earliest clear.
+     - minor
+     - The figure is corrected, and the two facts the argument rests on
+       (the parser is never stalled, and the sample port runs at 25 MHz at
+       most) are stated (specification, sections 3.1 and 7.1).
+     - Specification wording; no bench case.
+
+The review also found sound that a running solve runs on, that BIST and the
+soft resets during the mute change nothing else, and that the status packet
+and the status pins are unchanged. Bench runs ``mute_play``, ``mute_bist``
+and ``mute_reset`` cover the mute with a relock, a BIST run and a core
+reset.

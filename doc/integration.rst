@@ -16,6 +16,12 @@ given in the interface description (*Narmada-ANC interface*), and behaviour in
 the specification (*Narmada-ANC order-cancellation controller*). Every
 measured figure is collected in section 7, with the run that produced it.
 
+These notes describe release 1.2, which is ECO 1 made on the release 1.1
+layout in the metal layers alone. Pads, pin order, package and the timing
+required at the pins are those of release 1.1, and the part differs only in
+the tach mute of section 2.2. Parts of releases 1.0 and 1.1 have no mute
+(specification, section 11.4).
+
 1 Pads and supplies
 ===================
 
@@ -91,6 +97,9 @@ input transition           1.0 ns
 2 Power-up and reset
 ====================
 
+2.1 Resets
+----------
+
 ``rst_n`` is held low while the supplies come up and until ``clk`` and
 ``smp_clk`` run. It asserts every reset asynchronously, and each domain then
 leaves reset on its own clock through a two-flop reset synchronizer. The
@@ -116,6 +125,50 @@ write is enough. While ``rst_n`` is low, ``drv_clk`` is held low and
 core cycles after ``rst_n`` rises. After every reset the core clears its
 error and amplitude memories, and no COMMIT packet takes effect until that
 clear has ended.
+
+2.2 Clearing the alarms after a reset
+-------------------------------------
+
+While the ``tach`` alarm is set, the part sends zero samples on the drive
+port, starts no solve and extracts no revolution, also after the tracker has
+locked again. Only ``CTRL.clear`` ends this mute. A partial first revolution
+after a reset can look out of range or unsteady to the tracker, so a
+``tach`` alarm can be set before lock is first reported, for example when
+``tach`` is high as the reset ends. The host therefore runs the steps below
+after the ``rst_n`` pin reset and after every write of ``CTRL.rst_core``:
+
+1. Load the orders as needed, commit them, and write ``CTRL`` with
+   ``adapt`` and ``output`` set.
+2. Wait until lock is reported, by ``sts_lock`` or bit 0 of status word 0.
+3. Write ``CTRL`` again with ``clear``, ``adapt`` and ``output`` set.
+
+The drive plays from the first frame committed after the clear, and solves
+start at the next revolution mark. A ``clear`` bit in the same ``CTRL`` word
+as ``rst_core`` does not replace step 3, since it acts before the core
+leaves reset. The clear of step 3 also removes the other alarms, so the host
+reads them from the status packets first.
+
+A clear can remove a ``tach`` alarm before any status packet has shown it
+(specification, section 11.3). Lock falls only with a ``tach`` alarm or a
+reset of the core, so the host treats a fall of lock with no ``tach`` alarm
+reported, outside its own resets, as a ``tach`` alarm. A host that wants no
+revolution extracted whose mark frame was muted leaves the spacing given in
+the same section between a SAMPLES packet and a REGISTER packet that
+carries ``clear``.
+
+2.3 Spin-up and tach alarms
+---------------------------
+
+While the shaft speeds up or slows down by more than an eighth of a
+revolution's length from one revolution to the next, the tracker raises the
+``tach`` alarm at each such revolution mark, so the alarm can be raised
+several times before the speed settles. The alarm stays set, and
+``sts_alarm`` with it, while ``sts_lock`` falls and rises again, and the
+drive port sends zero samples throughout. Once the speed has settled and
+lock is reported, the host clears the alarms as in step 3 above, and the
+drive plays again from the amplitudes that were held through the mute. A
+clear made while the speed is still changing lets the drive play only until
+the next alarm.
 
 3 Clocks
 ========

@@ -2,11 +2,11 @@
 Narmada-ANC interface
 =====================
 
-This document gives what is seen at the pins of Narmada-ANC: the pads and
-their order, the packet formats of both ports, the configuration registers,
-the status packet and the outcome wherever two requests meet on one address
-or resource. Behaviour and number formats are in the specification
-(*Narmada-ANC order-cancellation controller*).
+This document gives what is seen at the pins of Narmada-ANC, release 1.2:
+the pads and their order, the packet formats of both ports, the
+configuration registers, the status packet and the outcome wherever two
+requests meet on one address or resource. Behaviour and number formats are
+in the specification (*Narmada-ANC order-cancellation controller*).
 
 1 Pins
 ======
@@ -143,7 +143,14 @@ Addr      Name          Reset     Bits
 ========  ============  ========  ===========================================================
 
 Writing ``CTRL`` with a soft reset bit set also writes ``adapt`` and
-``output`` from the same word.
+``output`` from the same word. ``clear`` clears every alarm and both error
+counters.
+
+While the ``tach`` alarm is set (status word 5, bit 3), the chip acts as
+though ``adapt`` and ``output`` were clear, and it extracts no revolution
+(specification, section 11.2). The two bits keep the value written to them
+and take effect again once ``clear`` has removed the alarm. The mute has no
+status bit of its own.
 
 4 Drive port
 ============
@@ -216,4 +223,26 @@ all macros              memory BIST, any functional use    BIST waits until ever
                                                            packets during BIST are dropped
 ``CTRL``                soft reset bit, ``adapt``,         all fields of the word take effect
                         ``output``                         together
+``CTRL``                ``clear`` and ``rst_core`` in one  the clear acts at once and the core
+                        word                               reset after it, so a start-up ``tach``
+                                                           alarm that follows the reset stays set
+alarms                  alarm raised and ``clear`` in the  the alarm stays set, and the clear
+                        same cycle                         removes only the older alarms
+``tach`` alarm          ``clear`` and the status packet    a clear that reaches the alarm register
+                        of the frame that raised it        before that frame's status words are
+                                                           sampled removes the alarm unseen, and
+                                                           the chip plays and adapts again once
+                                                           lock returns (specification,
+                                                           section 11.3)
+``tach`` alarm          ``clear`` and the frame commit     the clear cannot land between a frame
+                                                           commit and the end of its point
+                                                           placement; output samples return at
+                                                           the first frame committed after it
+lost flags              ``clear`` and the write of point   a revolution whose point 0 is written
+                        0 of a revolution                  after the clear can be extracted, also
+                                                           when its mark frame was muted
+                                                           (specification, section 5)
+solver                  ``tach`` alarm and a running       the solve runs on and makes its bank
+                        solve                              swap, which the output plays after the
+                                                           clear
 ======================  =================================  =======================================

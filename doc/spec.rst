@@ -9,10 +9,12 @@ to shaft angle, reduces each revolution to complex coefficients at eight shaft
 orders, solves for the speaker amplitudes that cancel them, and drives sixteen
 speakers on a drive port. The core runs at 115 MHz.
 
-This specification is the reference for the RTL, the reference model, the
-testbench and the layout. Ports, registers and packet formats are tabulated
-in the interface description (*Narmada-ANC interface*); this document gives
-the behaviour, the number formats and the derived sizes.
+This specification describes release 1.2 and is the reference for the RTL,
+the reference model, the testbench and the layout. Ports, registers and
+packet formats are tabulated in the interface description (*Narmada-ANC
+interface*). This document gives the behaviour, the number formats and the
+derived sizes. Release 1.2 differs from earlier releases only in the tach
+mute (section 11.2), and section 11.4 gives how releases 1.0 and 1.1 behave.
 
 .. contents::
    :depth: 2
@@ -136,6 +138,12 @@ A burst that is running when the reset of the sample domain ends is dropped
 whole. Words that find the FIFO full are dropped together with the rest of
 their burst, and the overflow alarm is set.
 
+``pkt_parse`` reads the FIFO in every core cycle in which it is not empty,
+and nothing stalls it. Words therefore reach the parser spaced as they were
+at the port, less the variation of the pointer synchronizer, and a word
+cannot catch up with the packet before it. At most one word arrives in each
+``smp_clk`` period of 40 ns (25 MHz). Section 7.1 rests on both facts.
+
 3.2 Packet types
 ----------------
 
@@ -249,6 +257,10 @@ by more than ``N_prev/8``
 * The 1,024-frame rule applies only after the first mark since reset. The
   revolution count in the status packet counts every mark after the first.
 
+The ``tach`` alarm is raised at a frame commit, the one at which lock is
+cleared, and it is sticky. While it is set the chip is muted (section 11.2).
+Lock returns by the rules above, but the mute holds until ``CTRL.clear``.
+
 4.2 Angle points
 ----------------
 
@@ -267,8 +279,9 @@ A mark frame is also frame ``N`` of the revolution that it ends. It first
 emits that revolution's remaining points (``128 (N - 1) < m N_prev <= 128 N``)
 and then point 0 of the new revolution with ``phi = 128``, so a frame can carry
 up to three points. A revolution is extracted only if it was placed while
-locked, ends with a valid ``N``, has all 128 points, and saw no BIST hold after
-its point 0.
+locked, ends with a valid ``N``, has all 128 points, and saw no BIST hold and
+no ``tach`` alarm from the write of its point 0 to its extraction request
+(section 5).
 
 4.3 Interpolation
 -----------------
@@ -287,10 +300,10 @@ buffer 1 is ``u_ab2`` and ``u_ab3``. The buffers swap at every mark frame.
 5 Order extraction
 ==================
 
-At each mark frame whose previous revolution was valid and complete, the
-extractor correlates that revolution, while the resampler fills the other
-buffer. The harmonic of order *k* is ``h[k] = HARM[k]`` (0 to 127). For every
-channel *c*:
+At each mark frame whose previous revolution was valid, complete and not
+lost (below), the extractor correlates that revolution, while the resampler
+fills the other buffer. The harmonic of order *k* is ``h[k] = HARM[k]``
+(0 to 127). For every channel *c*:
 
 ``A = sum over m of y[c][m] C[(h m) mod 128]``,
 ``B = sum over m of y[c][m] S[(h m) mod 128]``
@@ -315,6 +328,27 @@ has read order *k* in the same revolution, or when no solve runs. Every solve
 therefore uses the averages through the extraction of the revolution before
 last.
 
+Each angle buffer has a lost flag. The flag is written with the BIST hold
+state when point 0 of a revolution is written into the buffer, and both flags
+are set in every cycle in which a BIST hold is requested or the ``tach``
+alarm is set. An extraction request is dropped, without an extraction, when
+the flag of its buffer is set, and the flag is checked before the buffer's
+full flag. A revolution is therefore not extracted when a BIST hold or the
+``tach`` alarm was present at any time between the write of its point 0 and
+its extraction request. Under the tach mute this drops every revolution that
+ends at the alarm's mark, runs while the alarm is set, or starts under the
+mute and ends after the clear. ``u_err`` keeps its averages through the mute.
+
+A revolution whose mark frame was committed under the mute is still
+extracted when the clear reaches the alarm register before the revolution's
+point 0 is written. Point 0 is written after the mark frame's remaining
+points of the old revolution have been interpolated, at 8 cycles each, so
+about 15 cycles after the commit with one old point and about 23 with two.
+The mark frame carries an old point at every steady ``N`` below 128 and at
+some longer ones. A clear sent directly after the mark frame's SAMPLES
+packet can reach the register before that write (section 7.1), and the
+revolution is then extracted. Section 11.3 gives the spacing that avoids it.
+
 6 Solver
 ========
 
@@ -322,13 +356,18 @@ last.
 -------------------
 
 A solve starts at a mark frame when the tracker is locked, ``CTRL.adapt`` is
-set, the memory clear has finished and no BIST is requested. It covers the
-orders whose ``ready`` flag is set at the mark. ``MU`` and ``LEAK`` are
-sampled at the mark. Only a BIST hold stops a running solve; losing lock or
-clearing ``adapt`` does not, and a solve that covers no order ends at once.
-The working vectors ``W[k][i]``
-(8 orders x 16 elements) are registers. The solve's length, from the mark
-frame's commit to the last amplitude write, is reported in the status packet.
+set, the ``tach`` alarm is clear, the memory clear has finished and no BIST
+is requested. All five are sampled at the mark, so no solve starts under the
+tach mute, also after the tracker has locked again, and the first solve after
+a clear starts at the next mark frame at which the other four hold. The
+solve covers the orders whose ``ready`` flag is set at the mark. ``MU`` and
+``LEAK`` are sampled at the mark. Only a BIST hold stops a running solve.
+Losing lock, clearing ``adapt`` or a ``tach`` alarm does not, so a solve that
+is running when the alarm is raised runs on and makes its bank swap during
+the mute (section 6.4). A solve that covers no order ends at once. The
+working vectors ``W[k][i]`` (8 orders x 16 elements) are registers. The
+solve's length, from the mark frame's commit to the last amplitude write, is
+reported in the status packet.
 
 6.2 Gradient
 ------------
@@ -445,12 +484,23 @@ computes one sample for each speaker *s* from the latest emitted point
 ``out[s] = sat16((sat16(acc >>> 23) * GAIN[s]) >>> 14)``
 
 The amplitude ``a`` is read from bank ``bank[k]``. All samples are zero while
-the tracker is not locked or ``CTRL.output`` is clear. ``HARM``, ``GAIN``,
-``CTRL.output`` and ``active`` are sampled at each frame commit; ``p`` and the
-lock state when the frame's point placement ends; the banks after that
-commit's swap. A frame committed in the first cycles of a BIST hold gets zero
-samples, which the drive port does not send. The synthesizer's
-``u_amp`` reads take priority over the solver's.
+the tracker is not locked, ``CTRL.output`` is clear or the ``tach`` alarm is
+set. ``HARM``, ``GAIN``, ``CTRL.output``, the ``tach`` alarm and ``active``
+are sampled at each frame commit. ``p`` and the lock state are sampled when
+the frame's point placement ends, and the banks after that commit's swap. A
+frame committed in the first cycles of a BIST hold gets zero samples, which
+the drive port does not send. The synthesizer's ``u_amp`` reads take priority
+over the solver's.
+
+The samples at the pins are the same as if the ``tach`` alarm were sampled
+with the lock state, because the alarm cannot change between a frame commit
+and the end of that frame's point placement. It is raised only at a frame
+commit at which lock is also cleared, and that frame's samples are zero by the
+lock state alone. A clear comes from a REGISTER packet, which follows the
+frame's SAMPLES packet by at least one idle port cycle. By the facts of
+section 3.1, it reaches the alarm register 10 cycles after the commit at the
+earliest, while the point placement of any frame ends by 5 cycles after its
+commit (a mark frame with two old points being the longest).
 
 7.2 Drive frames
 ----------------
@@ -591,15 +641,24 @@ drive domain         ``drv_tx`` framing; a cut frame is not resumed    32 core c
 (``CTRL.rst_drv``)                                                     drive cycles)
 ===================  ================================================  =====================
 
-``cfg_regs`` and the parser keep their state through the soft resets. No
-port accepts a transfer while the logic behind it is in reset: the sample
-port drops every word, and the drive port holds ``drv_valid`` low.
+``cfg_regs`` and the parser keep their state through the soft resets. The
+alarms are reset by ``rst_n`` alone, so ``CTRL.rst_core``, ``CTRL.rst_smp``
+and ``CTRL.rst_drv`` leave a ``tach`` alarm, and with it the tach mute, set.
+After a reset of the core pipeline the tracker starts again without lock and
+can raise a start-up ``tach`` alarm (section 11.3). No port accepts a
+transfer while the logic behind it is in reset: the sample port drops every
+word, and the drive port holds ``drv_valid`` low.
 
 11 Errors and alarms
 ====================
 
-Alarms are sticky, are reported in the status packet, and drive ``sts_alarm``.
-``CTRL.clear`` clears them and the counters.
+11.1 Alarms
+-----------
+
+Alarms are sticky, are reported in the status packet, and drive
+``sts_alarm``. ``CTRL.clear`` clears every alarm and both error counters. An
+alarm raised in the cycle in which a clear reaches the alarm register stays
+set. The causes and responses are listed below.
 
 ===================  ==========================================================
 Alarm                Cause and response
@@ -608,11 +667,125 @@ Alarm                Cause and response
 ``bad_header``       unknown packet type; the burst is dropped and counted
 ``length_error``     packet of the wrong length, or a word past its region
 ``tach``             tach stopped, out of range or unsteady; lock is cleared,
-                     solves stop and the outputs are zero
+                     and the chip is muted until a clear (section 11.2)
 ``short_rev``        mark before point 127; that revolution is not extracted
 ``extract_overrun``  mark before the extraction ends; the rest is abandoned
 ``solve_late``       solve not finished at the swap frame; the swap waits
 ===================  ==========================================================
+
+11.2 Tach mute
+--------------
+
+While the ``tach`` alarm is set, every output sample is zero, no solve
+starts and no revolution is extracted. This tach mute holds also after the
+tracker has locked again, and it ends only when ``CTRL.clear`` removes the
+alarm. Output samples, extraction and solves then follow their usual rules
+again, from the amplitudes and averages that were held through the mute.
+Output samples return at the first frame committed after the clear reaches
+the alarm register, and solves at the next mark frame that meets the rule of
+section 6.1.
+
+The alarm is sampled with the other conditions of each rule, as below.
+
+===============  =========================================================  =======
+Rule             Alarm sampled                                              Section
+===============  =========================================================  =======
+output samples   at each frame commit, with ``CTRL.output``                 7.1
+solve start      at the mark frame, with lock and ``CTRL.adapt``            6.1
+extraction       in every cycle from the write of the revolution's point 0  5
+                 to its extraction request
+===============  =========================================================  =======
+
+A solve that is running when the alarm is raised runs on, because only a
+BIST hold stops a running solve. Its bank swap is made during the mute, and
+the output plays the swapped bank after the clear. The mute does not change
+the status packet, ``sts_alarm``, ``sts_lock`` or the causes of the alarm.
+The host sees it as bit 3 of status word 5. A BIST run during the mute has
+its usual effect, and the mute holds through it and through every soft reset
+(section 10).
+
+The cycle figures given for the mute in sections 5, 7.1 and 11.3 are those
+of the review of ECO 1 (*Narmada-ANC design review*, section 4), from its
+reading of the RTL and a short simulation of the tracker, resampler and
+angle buffers.
+
+11.3 Clearing the tach alarm
+----------------------------
+
+The host clears a ``tach`` alarm once the status packets have shown it and
+the tracker reports lock again at a settled speed. The cases below need
+care.
+
+**After a reset.** A ``tach`` alarm can follow any reset of the core
+pipeline. When ``tach`` is high as the reset ends, or a tach edge comes
+before the first frame commit, the first counted revolution is short. Its
+mark raises the alarm if the length is out of range, and the next mark
+raises it because the length is unsteady. Lock is first set two marks after
+that, so every start-up alarm comes before lock is first reported. After
+``rst_n`` and after every ``CTRL.rst_core``, the host therefore clears the
+alarms once lock is first reported (status word 0 bit 0, or ``sts_lock``).
+Until then the drive can stay at zero. A clear written in the same ``CTRL``
+word as ``rst_core`` has no lasting effect, because it acts at once and the
+core pipeline leaves reset 34 cycles after the write, before any start-up
+alarm.
+
+**Spin-up.** While the shaft speed changes by more than ``N_prev/8`` from
+one revolution to the next, the ``tach`` alarm is raised at every mark where
+it does, so it can be raised several times before the speed settles. The
+alarm stays set, lock falls at each such mark and returns after two valid
+revolutions, and the drive stays at zero with no solve and no extraction.
+The host clears the alarm once the speed has settled and lock is reported.
+An earlier clear ends the mute only until the next unsteady mark.
+
+**A clear before the alarm is reported.** The status words of a
+frame are sampled when its samples are handed to ``drv_tx``, about 140
+cycles after the frame's commit. A ``tach`` alarm is therefore set but not
+yet in any status packet from 2 to about 140 cycles after the commit of the
+frame that raised it, and a clear that reaches the alarm register in that
+window removes it unseen. So does any clear that the host decided on before
+it received that frame's status packet. The host then sees lock fall (status
+word 0 bit 0, and ``sts_lock``) and a pulse of ``sts_alarm`` that can be as
+short as two drive cycles. When the tracker locks again two valid
+revolutions later, the drive plays and solves start, as in releases 1.0 and
+1.1. Lock falls only at a ``tach`` alarm or a reset of the core pipeline, so
+the host must treat a fall of lock with no ``tach`` alarm reported, outside
+its own resets, as a ``tach`` alarm. Note that clearing ``CTRL.output`` from
+the host does not stand in for the mute, because revolutions are still
+extracted.
+
+**Clear after a muted mark frame.** A host that wants no revolution
+extracted whose mark frame was muted (section 5) leaves at least five idle
+port cycles, four more than the minimum, between a SAMPLES packet and a
+REGISTER packet that carries ``CTRL.clear``. The clear then reaches the
+register more than 28 cycles after the commit. The spacing is optional,
+because output samples reach the speakers only after their frame has been
+committed, so the first revolution extracted after any clear holds at least
+one frame measured with the drive at zero in any case.
+
+11.4 Releases 1.0 and 1.1
+-------------------------
+
+Releases up to 1.1 have no tach mute. A ``tach`` alarm cleared lock as it
+does now, but output samples, extraction and solves followed lock alone.
+The drive therefore played again, revolutions were extracted and solves
+started as soon as the tracker had locked again, while the alarm was still
+set. The table compares the rules.
+
+=====================  ========================================  ====================================
+Rule                   Releases 1.0 and 1.1                      Release 1.2
+=====================  ========================================  ====================================
+output samples zero    while not locked or ``CTRL.output``       also while the ``tach`` alarm is set
+                       is clear
+solve start            locked, ``CTRL.adapt``, memory clear      also the ``tach`` alarm clear
+                       done, no BIST request
+revolution extracted   placed while locked, valid, complete,     also no ``tach`` alarm in that span
+                       no BIST hold from point 0 to request
+after a ``tach``       drive plays once lock returns             drive stays at zero until
+alarm                                                            ``CTRL.clear``
+=====================  ========================================  ====================================
+
+Release 1.2 is ECO 1, made on the release 1.1 layout in the metal layers
+alone. The clears of section 11.3 do no harm on the earlier releases.
 
 12 Derived sizes and budgets
 ============================
