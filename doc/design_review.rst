@@ -240,7 +240,8 @@ their rows give the case that each guards against.
        present, as a BIST hold does, so each of these revolutions is dropped
        at its extraction request (specification, section 5). The one gap
        left is E1-7.
-     - Bench runs ``mute_average`` and ``mute_play``.
+     - Bench case ``tach_mute`` (a mute over three locked revolutions with
+       ``AVG`` at 2, a clear, and the amplitudes against the model).
    * - E1-2
      - With ``tach`` high as a reset ends, or a tach edge before the first
        frame commit, the first counted revolution is short and raises the
@@ -251,8 +252,8 @@ their rows give the case that each guards against.
      - No change. Every start-up alarm comes before lock is first reported,
        so the host clears the alarms once lock is reported after each reset,
        ``CTRL.rst_core`` included (specification, section 11.3).
-     - Bench runs ``mute_startup`` (both triggers and the host's clear)
-       and ``mute_reset``.
+     - Bench case ``tach_restart`` (both triggers, the host's clear, and
+       ``CTRL.rst_core`` during the mute).
    * - E1-3
      - A ``CTRL.clear`` sent directly after the SAMPLES packet of the frame
        that raised a ``tach`` alarm removes the alarm before any status
@@ -265,7 +266,8 @@ their rows give the case that each guards against.
        specification gives the window and the host rule: a fall of lock
        with no ``tach`` alarm reported is handled as a ``tach`` alarm
        (section 11.3).
-     - Bench run ``mute_clear_window``.
+     - Bench case ``tach_clear`` (clears from 2 to 202 cycles after an
+       alarm, and one just ahead of a mark frame).
    * - E1-4
      - The specification and the interface description stated the release
        1.1 rules in every section that the mute touches, and did not say
@@ -299,9 +301,13 @@ their rows give the case that each guards against.
        that revolution be extracted, although the plan dropped every
        revolution that saw the alarm.
      - minor
-     - No RTL change. The specification states the rule as built
-       (section 5) and gives an optional host spacing (section 11.3).
-     - Specification wording; no bench case.
+     - No change, since no existing register holds the mute at the mark
+       and a new one needs a clock net. The specification states the rule
+       as built (section 5) and the host spacing that avoids the window
+       (section 11.3).
+     - Bench case ``tach_clear_mark`` (a clear one idle port cycle behind a
+       muted mark frame), which fails against the rule of the change and is
+       an open item of the sign-off (README, section 6).
    * - E1-8
      - The plan's argument that taking the alarm at the frame commit gives
        the same samples as taking it with the lock state overstated the
@@ -314,6 +320,6 @@ their rows give the case that each guards against.
 
 The review also found sound that a running solve runs on, that BIST and the
 soft resets during the mute change nothing else, and that the status packet
-and the status pins are unchanged. Bench runs ``mute_play``, ``mute_bist``
-and ``mute_reset`` cover the mute with a relock, a BIST run and a core
+and the status pins are unchanged. Bench cases ``tach_mute`` and
+``tach_restart`` cover the mute with a relock, a BIST run and a core
 reset.
