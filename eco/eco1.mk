@@ -84,3 +84,25 @@ $(ECO1_LAYOUT)/6_final.def: $(STAMPS)/eco1_layout
 
 eco1: $(ECO1_LAYOUT)/6_final.def
 	$(call FINISH,eco1)
+
+# ---------------------------------------------------------------- masks
+# Every layer of the final GDS is compared with release 1.1's. Only the
+# layers that the ECO routes on and their metal fill may differ, and the
+# table of changed layers is the list of new masks. The negative run allows
+# no layer and must fail.
+ECO1_MASK_LAYERS := Metal1.drawing Via1.drawing Metal2.drawing Via2.drawing Metal3.drawing \
+                    Metal1.filler Metal2.filler Metal3.filler
+ECO1_MASK_CHECK   = $(KLAYOUT) -r eco/eco1_masks.py -rd before=$(abspath $(LAYOUTS))/eco/6_final.gds \
+                    -rd after=$(abspath $(ECO1_LAYOUT))/6_final.gds -rd layers=$(PLATFORM_DIR)/sg13g2.lyp
+
+.PHONY: eco1-masks eco1-masks-negative
+
+eco1-masks:
+	mkdir -p $(ECO1)
+	$(ECO1_MASK_CHECK) -rd allowed=$(subst $(space),$(comma),$(ECO1_MASK_LAYERS)) -rd report=$(abspath $(ECO1))/masks.tsv
+
+eco1-masks-negative:
+	mkdir -p $(ECO1)
+	if $(ECO1_MASK_CHECK) -rd allowed= -rd report=$(abspath $(ECO1))/masks_negative.tsv > $(ECO1)/masks_negative.log 2>&1; then \
+	    echo "eco1-masks-negative: passed, but a failure was expected"; exit 1; fi
+	grep -m 1 "layers changed outside" $(ECO1)/masks_negative.log

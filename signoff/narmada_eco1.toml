@@ -48,6 +48,6 @@ max    = 0
 # the sustained workload's overlap window, marked by the bench
 [power]
 mode    = "func"
-workload = "test=workload +cases=build/eco1/src/tests/cases"
+workload = "test=workload,cases=cases"
 from_ns = "workload_start_ns"
 to_ns   = "workload_end_ns"
