@@ -95,11 +95,18 @@ ECO1_MASK_LAYERS := Metal1.drawing Via1.drawing Metal2.drawing Via2.drawing Meta
 ECO1_MASK_CHECK   = $(KLAYOUT) -r eco/eco1_masks.py -rd before=$(abspath $(LAYOUTS))/eco/6_final.gds \
                     -rd after=$(abspath $(ECO1_LAYOUT))/6_final.gds -rd layers=$(PLATFORM_DIR)/sg13g2.lyp
 
-.PHONY: eco1-masks eco1-masks-negative
+.PHONY: eco1-masks eco1-masks-negative eco1-picture
 
 eco1-masks:
 	mkdir -p $(ECO1)
-	$(ECO1_MASK_CHECK) -rd allowed=$(subst $(space),$(comma),$(ECO1_MASK_LAYERS)) -rd report=$(abspath $(ECO1))/masks.tsv
+	$(ECO1_MASK_CHECK) -rd allowed=$(subst $(space),$(comma),$(ECO1_MASK_LAYERS)) -rd report=$(abspath $(ECO1))/masks.tsv \
+	    -rd shapes=$(abspath $(ECO1))/changes.gds
+
+# The ECO's wiring over the final GDS, from the shapes of the mask check
+eco1-picture: eco1-masks
+	$(KLAYOUT) -r eco/eco1_picture.py -rd input=$(abspath $(ECO1_LAYOUT))/6_final.gds \
+	    -rd shapes=$(abspath $(ECO1))/changes.gds -rd layers=$(PLATFORM_DIR)/sg13g2.lyp \
+	    -rd output=$(abspath $(ECO1))/eco1_wiring.png
 
 eco1-masks-negative:
 	mkdir -p $(ECO1)

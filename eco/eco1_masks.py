@@ -10,8 +10,10 @@ import klayout.db as db
 
 # ---------------------------------------------------------------- settings
 # before, after and report are GDS and TSV paths, layers the .lyp file that
-# names the layers, allowed the layer names that may differ (comma list).
+# names the layers, allowed the layer names that may differ (comma list),
+# and shapes, if given, a GDS of the shapes that differ.
 allowed_names = set(name for name in allowed.split(',') if name)
+shapes_path = globals().get('shapes', '')
 
 names = {}
 with open(layers) as lyp:
@@ -32,12 +34,20 @@ class Difference:
         self.key = None
         self.cell = None
         self.placed = []
+        self.shapes = db.Layout()
+        self.shapes.dbu = 0.001
+        self.top = self.shapes.create_cell('eco1_changes')
         self.diff = db.LayoutDiff()
         for event in ('begin_cell', 'begin_layer', 'polygon_in_a_only', 'polygon_in_b_only',
                       'box_in_a_only', 'box_in_b_only', 'path_in_a_only', 'path_in_b_only',
                       'text_in_a_only', 'text_in_b_only', 'instance_in_a_only', 'instance_in_b_only',
                       'cell_in_a_only', 'cell_in_b_only'):
             setattr(self.diff, 'on_' + event, getattr(self, 'on_' + event))
+
+    # New shapes go to datatype 0 of their layer number, removed ones to 1.
+    def keep(self, shape, removed):
+        index = self.shapes.layer(self.key[0], 1 if removed else 0)
+        self.top.shapes(index).insert(shape)
 
     def count(self, area):
         entry = self.layers.setdefault(self.key, [0, 0.0, set()])
@@ -52,21 +62,27 @@ class Difference:
         self.key = (layer.layer, layer.datatype)
 
     def on_polygon_in_a_only(self, polygon, property_id):
+        self.keep(polygon, True)
         self.count(polygon.area())
 
     def on_polygon_in_b_only(self, polygon, property_id):
+        self.keep(polygon, False)
         self.count(polygon.area())
 
     def on_box_in_a_only(self, box, property_id):
+        self.keep(box, True)
         self.count(box.area())
 
     def on_box_in_b_only(self, box, property_id):
+        self.keep(box, False)
         self.count(box.area())
 
     def on_path_in_a_only(self, path, property_id):
+        self.keep(path, True)
         self.count(path.polygon().area())
 
     def on_path_in_b_only(self, path, property_id):
+        self.keep(path, False)
         self.count(path.polygon().area())
 
     def on_text_in_a_only(self, text, property_id):
@@ -76,10 +92,10 @@ class Difference:
         self.count(0)
 
     def on_instance_in_a_only(self, instance, property_id):
-        self.placed.append((first, instance.cell_index))
+        self.placed.append((first, instance.cell_index, instance.trans.dup(), True))
 
     def on_instance_in_b_only(self, instance, property_id):
-        self.placed.append((second, instance.cell_index))
+        self.placed.append((second, instance.cell_index, instance.trans.dup(), False))
 
     def on_cell_in_a_only(self, cell):
         self.cells.append(cell.name)
@@ -99,7 +115,7 @@ same = difference.diff.compare(first, second, db.LayoutDiff.Verbose | db.LayoutD
 
 # A placement of a via cell of the router changes the layers of that cell.
 # Any other placement that differs is a change of cells.
-for layout, index in difference.placed:
+for layout, index, trans, removed in difference.placed:
     cell = layout.cell(index)
     if not re.match(r'^(VIA_)?[Vv]ia', cell.name) or cell.child_cells() > 0:
         difference.cells.append(cell.name)
@@ -111,25 +127,30 @@ for layout, index in difference.placed:
         difference.key = (info.layer, info.datatype)
         difference.cell = '%s placements' % cell.name
         difference.count(0)
+        for shape in cell.shapes(layer).each():
+            difference.keep(shape.polygon.transformed(trans), removed)
 
 rows = []
 unexpected = []
 for key in sorted(difference.layers):
-    shapes, area, cells = difference.layers[key]
+    count, area, cells = difference.layers[key]
     name = names.get(key, '%d/%d' % key)
-    rows.append((name, key, shapes, area * first.dbu * first.dbu, sorted(cells)))
+    rows.append((name, key, count, area * first.dbu * first.dbu, sorted(cells)))
     if name not in allowed_names:
         unexpected.append(name)
 
 with open(report, 'w') as out:
     out.write('layer\tgds\tshapes\tarea_um2\tcells\n')
-    for name, key, shapes, area, cells in rows:
-        out.write('%s\t%d/%d\t%d\t%.3f\t%s\n' % (name, key[0], key[1], shapes, area, ','.join(cells)))
+    for name, key, count, area, cells in rows:
+        out.write('%s\t%d/%d\t%d\t%.3f\t%s\n' % (name, key[0], key[1], count, area, ','.join(cells)))
+
+if shapes_path:
+    difference.shapes.write(shapes_path)
 
 # ---------------------------------------------------------------- verdict
 print('layouts compared in %.0f s, %d layers differ' % (time.time() - start, len(rows)))
-for name, key, shapes, area, cells in rows:
-    print('  %-22s %-7s %7d shapes %12.3f um2 in %s' % (name, '%d/%d' % key, shapes, area, ','.join(cells)))
+for name, key, count, area, cells in rows:
+    print('  %-22s %-7s %7d shapes %12.3f um2 in %s' % (name, '%d/%d' % key, count, area, ','.join(cells)))
 if difference.cells:
     print('cells or placements differ: %s' % ', '.join(sorted(set(difference.cells))[:10]))
     sys.exit(1)
