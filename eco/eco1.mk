@@ -10,7 +10,7 @@ ECO1_SYNTH   := $(ECO1)/synth
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO1_LAYOUT  := $(LAYOUTS)/eco1
 ECO1_RTL      = $(addprefix $(ECO1_SRC)/,$(RTL))
-ECO1_SOURCES := $(RTL) $(sort $(wildcard model/*.py tb/* tests/cases/*/*)) design.json
+ECO1_SOURCES := $(RTL) $(sort $(wildcard model/*.py tb/* tests/cases/*/*)) design.json eco/eco1.mk
 
 # ---------------------------------------------------------------- patched sources
 # The released RTL, model, cases and testbench are copied and patched. The

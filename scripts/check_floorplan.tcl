@@ -195,8 +195,15 @@ foreach edge {south north east west} {
 }
 
 # ---------------------------------------------------------------- routing layers
-set top_layer [[[$block getTech] findRoutingLayer [$block getMaxRoutingLayer]] getName]
-if {$top_layer ne "Metal5"} {
+# A final layout judged after an ECO may have its top layer set lower, for
+# the ECO's own routes.
+set tech [$block getTech]
+set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+if {[info exists ::env(CHECK_FINAL)]} {
+    if {[$block getMaxRoutingLayer] > [[$tech findLayer Metal5] getRoutingLevel]} {
+        fault "signals may be routed up to $top_layer"
+    }
+} elseif {$top_layer ne "Metal5"} {
     fault "signals may be routed up to $top_layer"
 }
 
@@ -204,7 +211,8 @@ if {$top_layer ne "Metal5"} {
 # Groups of ten spare cells, about 1 % of the standard cells, spread over the
 # core rows. Their inputs are tied low by spare ties, their outputs are open,
 # and all but the flop are dont_touch, since a dont_touch flop stops the tree
-# builder. From detailed placement on they are locked.
+# builder. From detailed placement on they are locked. The spare cells that
+# an ECO's change list names are counted apart, and each must drive a net.
 set spare_content {inv sg13g2_inv_1 2 nand sg13g2_nand2_1 2 nor sg13g2_nor2_1 1 aoi sg13g2_a21oi_1 1
                    oai sg13g2_o21ai_1 1 mux sg13g2_mux2_1 1 buf sg13g2_buf_1 1 flop sg13g2_dfrbpq_1 1}
 set spare_master {}
@@ -213,7 +221,9 @@ foreach {kind master count} $spare_content {
 }
 set spare_reach 250.0
 set spare_groups {}
+set spares_used {}
 set logic_cells 0
+set spares_named [expr {[info exists ::env(CHECK_SPARES_USED)] ? $::env(CHECK_SPARES_USED) : {}}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$inst getName]
@@ -236,6 +246,15 @@ foreach inst [$block getInsts] {
     dict lappend spare_groups $group $inst
     if {[$master getName] ne [dict get $spare_master $kind]} {
         fault "spare cell $name is a [$master getName]"
+    }
+    if {$name in $spares_named} {
+        lappend spares_used $name
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+                fault "spare cell $name is in the change list but drives nothing"
+            }
+        }
+        continue
     }
     if {[$inst isDoNotTouch] == ($kind eq "flop")} {
         fault "spare cell $name has dont_touch [$inst isDoNotTouch]"
@@ -288,9 +307,18 @@ dict for {group members} $spare_groups {
     incr spare_cells [llength $members]
     lappend spare_places [list [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]]
 }
+incr spare_cells -[llength $spares_used]
 set spare_share [expr {$logic_cells > 0 ? 100.0 * $spare_cells / $logic_cells : 0.0}]
 puts [format "Spare cells: %d groups, %d cells, %.2f %% of %d standard cells, placement %s" \
     [dict size $spare_groups] $spare_cells $spare_share $logic_cells $spare_status]
+if {[llength $spares_named]} {
+    puts "Spare cells in use: [llength $spares_used], [lsort -dictionary $spares_used]"
+}
+foreach name $spares_named {
+    if {$name ni $spares_used} {
+        fault "the change list names $name, which is no spare cell of the layout"
+    }
+}
 if {$spare_share < 0.8 || $spare_share > 1.5} {
     fault [format "spare cells are %.2f %% of the standard cells, not about 1 %%" $spare_share]
 }

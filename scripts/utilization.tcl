@@ -16,9 +16,12 @@ set tolerance 1.0
 # Utilization counts standard cells and macros. Fill cells only close the
 # rows and are left out. Cells added by the layout steps are told apart by
 # their origin and name: hold buffers by name, clock tree buffers by the
-# clock net they drive, and the other added buffers as repair buffers.
+# clock net they drive, and the other added buffers as repair buffers. A
+# spare cell that an ECO wired drives a net, and counts apart from the free
+# ones as logic.
 set kinds {logic "logic" repair "repair buffers" clock "clock tree" hold "hold buffers"
-           spare "spare cells and ties" antenna "antenna diodes" macro "macros" fill "fill cells (left out)"}
+           spare "spare cells and ties" used "spare cells in use" antenna "antenna diodes" macro "macros"
+           fill "fill cells (left out)"}
 dict for {kind label} $kinds {
     set count($kind) 0
     set area($kind) 0.0
@@ -28,6 +31,15 @@ proc drives_clock {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc drives_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
             return 1
         }
     }
@@ -51,8 +63,10 @@ foreach inst [$block getInsts] {
         set kind fill
     } elseif {$type eq "CORE_ANTENNACELL"} {
         set kind antenna
-    } elseif {[string match spare_* [$inst getName]]} {
+    } elseif {[string match spare_*_tie* [$inst getName]]} {
         set kind spare
+    } elseif {[string match spare_* [$inst getName]]} {
+        set kind [expr {[drives_net $inst] ? "used" : "spare"}]
     } elseif {$added && $buffer && [string match hold* [$inst getName]]} {
         set kind hold
     } elseif {$added && $buffer && [drives_clock $inst]} {
@@ -73,7 +87,7 @@ if {$core_area <= 0} {
     error "$database has no core area"
 }
 set used 0.0
-foreach kind {logic repair clock hold spare antenna macro} {
+foreach kind {logic repair clock hold spare used antenna macro} {
     set used [expr {$used + $area($kind)}]
 }
 set utilization [expr {100.0 * $used / $core_area}]

@@ -5,9 +5,12 @@
 .PHONY: views views-check check-view-gds check-view-lef check-view-netlists \
         check-view-timing
 
-VIEWS        := build/views
+# Release 1.2, the final layout of ECO 1, is handed off and is the default.
+# VIEW_FINAL=eco writes the views of release 1.1 into build/views-eco.
+VIEW_FINAL   ?= eco1
+VIEWS        := build/views$(if $(filter-out eco1,$(VIEW_FINAL)),-$(VIEW_FINAL))
 VIEW_CHECKS  := $(VIEWS)/checks
-VIEW_LAYOUT  := $(BUILD)/results/ihp-sg13g2/narmada/eco
+VIEW_LAYOUT  := $(BUILD)/results/ihp-sg13g2/narmada/$(VIEW_FINAL)
 VIEW_DB      := $(VIEW_LAYOUT)/6_final.odb
 VIEW_CORNERS := slow typ fast
 
@@ -83,7 +86,8 @@ VIEW_MANIFEST ?= $(VIEW_CHECKS)/layout.tsv
 
 # The GDS must be the file that sign-off judges, with the seal ring, the fill
 # and the bond pads of the layout.
-SIGNOFF_GDS = $(shell sed -n '/^\[files\]/,/^\[/ s/^gds *= *"\(.*\)"/\1/p' signoff/narmada.toml)
+VIEW_SIGNOFF = signoff/narmada$(if $(filter-out eco,$(VIEW_FINAL)),_$(VIEW_FINAL)).toml
+SIGNOFF_GDS  = $(shell sed -n '/^\[files\]/,/^\[/ s/^gds *= *"\(.*\)"/\1/p' $(VIEW_SIGNOFF))
 VIEW_GDS   ?= $(VIEWS)/narmada_chip.gds
 
 check-view-gds:

@@ -17,16 +17,19 @@ include tools/netsim.mk
 # ---------------------------------------------------------------- inputs
 # The netlist and its routed database lie side by side. The chain list of the
 # stitch step is taken where it exists, and otherwise the chains are read
-# from the wiring of the database.
-NETLIST           ?= build/flow/results/ihp-sg13g2/narmada/eco/6_final.v
+# from the wiring of the database. FINAL selects the final layout, eco for
+# release 1.1 or eco1 for ECO 1, whose runs write under build/eco1.
+FINAL             ?= eco
+FINAL_OUT         ?= $(if $(filter eco,$(FINAL)),build,build/$(FINAL))
+NETLIST           ?= build/flow/results/ihp-sg13g2/narmada/$(FINAL)/6_final.v
 NETLIST_LAYOUT    ?= $(NETLIST:.v=.odb)
 SCAN_CHAINS       ?= build/flow/results/ihp-sg13g2/narmada/base/scan_chains.tsv
 SCAN_INPUT_EDGE   ?= head
-SHIFT_ACTIVITY    ?= build/netsim/shift/shift.saif
+SHIFT_ACTIVITY    ?= $(FINAL_OUT)/netsim/shift/shift.saif
 SHIFT_ACTIVITY_NS ?= 10000
 NETSIM_SEED       ?= 1
 
-NETSIM_OUT  := build/netsim
+NETSIM_OUT  := $(FINAL_OUT)/netsim
 NETSIM_SRC  := tests/netlist
 KIT_MODELS  := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
                    sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -34,8 +37,12 @@ KIT_MODELS  := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
                    sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                    sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                    sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v)
-NETSIM_RTL  := $(sort $(wildcard rtl/*_pkg.sv)) \
-               $(filter-out $(wildcard rtl/*_pkg.sv),$(sort $(wildcard rtl/*.sv)))
+
+# An ECO's RTL is the patched copy that its sources target makes, with the
+# released file list.
+NETSIM_RTL_COPY := $(if $(filter eco,$(FINAL)),,build/$(FINAL)/src/)
+NETSIM_RTL      := $(addprefix $(NETSIM_RTL_COPY),$(sort $(wildcard rtl/*_pkg.sv)) \
+                   $(filter-out $(wildcard rtl/*_pkg.sv),$(sort $(wildcard rtl/*.sv))))
 
 # ---------------------------------------------------------------- run steps
 # $(1) log, $(2) verdict line, then the simulation. Only a run that exits
@@ -203,7 +210,7 @@ $(foreach corner,$(TIMED_CORNERS),$(SDF_OUT)/narmada_chip_$(corner).sdf): \
 $(SDF_OUT)/narmada_chip_%.sdf: $(NETLIST_LAYOUT) $(TIMED_PARASITICS) $(TIMED_CONSTRAINTS) scripts/write_sdf.tcl \
                                $(SDF_OUT)/inputs
 	mkdir -p $(SDF_OUT)
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/write_sdf.tcl SDF_CORNER=$* \
+	$(CHECK_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/write_sdf.tcl SDF_CORNER=$* \
 	    SDF_DB=$(abspath $(NETLIST_LAYOUT)) SDF_SPEF=$(abspath $(TIMED_PARASITICS)) \
 	    SDF_SDC=$(abspath $(TIMED_CONSTRAINTS)) SDF_FILE=$(abspath $@).part \
 	    RUN_LOG_NAME_STEM=write_sdf_$* > $(SDF_OUT)/write_sdf_$*.log 2>&1 || { tail -20 $(SDF_OUT)/write_sdf_$*.log; exit 1; }
