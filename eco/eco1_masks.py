@@ -130,27 +130,53 @@ for layout, index, trans, removed in difference.placed:
         for shape in cell.shapes(layer).each():
             difference.keep(shape.polygon.transformed(trans), removed)
 
+# ---------------------------------------------------------------- masks
+# A mask is the merged drawing of one layer number, fill and pins included,
+# labels aside. Shapes can differ while the merged drawing stays the same,
+# as where a new via's enclosure lies within a cell's pin, so each layer
+# number is compared again, merged, in the window of its changed shapes.
+label_types = {1, 25}
+masks = {}
+for number in sorted(set(key[0] for key in difference.layers)):
+    window = db.Box()
+    for datatype in (0, 1):
+        index = difference.shapes.find_layer(number, datatype)
+        if index is not None:
+            window += difference.top.bbox_per_layer(index)
+    window = window.enlarged(1000, 1000)
+    merged = []
+    for layout in (first, second):
+        region = db.Region()
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            if info.layer == number and info.datatype not in label_types:
+                region.insert(layout.top_cell().begin_shapes_rec_touching(index, window))
+        merged.append((region & db.Region(window)).merged())
+    masks[number] = (merged[0] ^ merged[1]).area() * first.dbu * first.dbu
+
 rows = []
 unexpected = []
 for key in sorted(difference.layers):
     count, area, cells = difference.layers[key]
     name = names.get(key, '%d/%d' % key)
-    rows.append((name, key, count, area * first.dbu * first.dbu, sorted(cells)))
+    rows.append((name, key, count, area * first.dbu * first.dbu, sorted(cells), masks[key[0]]))
     if name not in allowed_names:
         unexpected.append(name)
 
 with open(report, 'w') as out:
-    out.write('layer\tgds\tshapes\tarea_um2\tcells\n')
-    for name, key, count, area, cells in rows:
-        out.write('%s\t%d/%d\t%d\t%.3f\t%s\n' % (name, key[0], key[1], count, area, ','.join(cells)))
+    out.write('layer\tgds\tshapes\tarea_um2\tmask_change_um2\tcells\n')
+    for name, key, count, area, cells, mask in rows:
+        out.write('%s\t%d/%d\t%d\t%.3f\t%.3f\t%s\n' % (name, key[0], key[1], count, area, mask, ','.join(cells)))
 
 if shapes_path:
     difference.shapes.write(shapes_path)
 
 # ---------------------------------------------------------------- verdict
 print('layouts compared in %.0f s, %d layers differ' % (time.time() - start, len(rows)))
-for name, key, count, area, cells in rows:
-    print('  %-22s %-7s %7d shapes %12.3f um2 in %s' % (name, '%d/%d' % key, count, area, ','.join(cells)))
+for name, key, count, area, cells, mask in rows:
+    print('  %-22s %-7s %7d shapes %12.3f um2, mask %s, in %s'
+          % (name, '%d/%d' % key, count, area, 'changed by %.3f um2' % mask if mask > 0 else 'unchanged',
+             ','.join(cells)))
 if difference.cells:
     print('cells or placements differ: %s' % ', '.join(sorted(set(difference.cells))[:10]))
     sys.exit(1)
