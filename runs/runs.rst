@@ -184,3 +184,14 @@ means the figure was not produced at that stage.
      - --
      - 0 deck markers with the extra rules
      - 2.05
+   * - r18
+     - ECO 1 (release 1.2): the tach mute on seven spare cells of the
+       release 1.1 layout, 19 nets routed again on Metal2 and Metal3
+     - ECO GDS; own checks pass; SIGNOFF OPEN (routing top layer, tool
+       row; bench case ``tach_clear_mark``)
+     - +0.234 (sign-off)
+     - 0
+     - +0.061 (sign-off)
+     - --
+     - 0 router; 0 deck markers; LVS clean
+     - 2.05

@@ -15,3 +15,19 @@ narmada,setup_slack_ns,0.234166
 narmada,synth_cells,98530
 narmada,timed_endpoints,118663
 narmada,wire_length_um,8.78578e+06
+narmada_eco1,bench_solve_cycles,3949
+narmada_eco1,bench_workload_end_ns,1.11157e+06
+narmada_eco1,bench_workload_start_ns,903093
+narmada_eco1,cell_area_um2,2.0521e+06
+narmada_eco1,core_area_um2,6.9545e+06
+narmada_eco1,die_area_um2,1.19091e+07
+narmada_eco1,excepted_endpoints,10517
+narmada_eco1,exceptions,34
+narmada_eco1,hold_slack_ns,0.061123
+narmada_eco1,max_delays_ns,8.695
+narmada_eco1,period_ns,8.695
+narmada_eco1,power_mw,96.5651
+narmada_eco1,setup_slack_ns,0.234166
+narmada_eco1,synth_cells,98499
+narmada_eco1,timed_endpoints,118663
+narmada_eco1,wire_length_um,8.78743e+06
