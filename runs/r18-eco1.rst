@@ -34,6 +34,12 @@ figure below is from that second layout. ``make signoff`` did not run as a
 whole: release 1.1 was not rebuilt, since its layout inputs are those of
 r16, and the steps above ran one by one on the r16 build.
 
+After the last change of ``eco/eco1.mk``, ``make eco1 THREADS=6`` ran the ECO
+again from the committed files. Its final DEF and netlist are byte for byte
+those that r18 judged (DEF SHA-256 ``b218556c...``). The GDS differs only in
+the date of its header, and the mask check's comparison of the two found no
+layer and no cell that differs.
+
 2 Logic and spare cells
 =======================
 
