@@ -197,6 +197,8 @@ led to a change after RTL freeze, which the README's freeze section lists.
      - ``make drc-extra`` on the release 1.1 GDS (run r17): the drc check
        passed, all 863 rules of the kit's deck with no marker, in
        18,757 s. A first attempt in r16 did not end within its session.
+       ``make drc-extra-eco1`` on the release 1.2 GDS (run r19): passed,
+       no marker, in 14,786 s.
    * - R3-3
      - The chain, BIST and reset simulations of the final netlist were
        zero-delay, while the stagger offsets are the chip's main test hazard.

@@ -239,9 +239,9 @@ loads on the alarm bit) gave the same slacks.
   none of the survivors in the changed lines.
 * The drc check with the kit's extra rules (``make drc-extra-eco1``) did not
   run on the ECO GDS. It takes over five hours, and needs a session left to
-  it, as in r17.
+  it, as in r17. It ran in r19.
 * The release bars (``signoff run signoff/narmada_eco1.toml --release``)
-  did not run.
+  did not run here. They ran in r19.
 * ``make signoff`` did not run as a whole. Release 1.1 was not rebuilt, and
   the ECO's steps ran one by one on the r16 build (section 1).
 * The E1-7 and E1-8 windows at other port clock phases, and a clear in the

@@ -195,3 +195,14 @@ means the figure was not produced at that stage.
      - --
      - 0 router; 0 deck markers; LVS clean
      - 2.05
+   * - r19
+     - none; both releases rebuilt from a clean checkout, the extra-rule
+       DRC on the ECO GDS, and the release bars of ECO 1
+     - ECO DEF equal to r18's; own checks pass; DRC with the extra rules
+       PASS (863 rules); release bars SIGNOFF FAIL on the open items alone
+     - +0.234 (sign-off)
+     - 0
+     - +0.061 (sign-off)
+     - --
+     - 0 deck markers with the extra rules; LVS clean
+     - 2.05
