@@ -28,7 +28,8 @@ the ECO configuration::
     make drc-extra-eco1 THREADS=10
     signoff run signoff/narmada_eco1.toml --release --out build/signoff/eco1-release -j 6
 
-CI (``.ci/run``) ran once on a fresh clone of the same commit, with an empty
+The sign-off command then ran on release 1.1 (section 6). CI
+(``.ci/run``) ran once on a fresh clone of the same commit, with an empty
 HOME, beside the drc check.
 
 2 Rebuild from the committed files
@@ -53,7 +54,7 @@ from the release 1.1 final database and changes only the 19 nets of its
 change list and the fill beside them, so every other part of the release
 1.1 layout is also the one that r16 judged.
 The GDS files carry the date they were written in their header, so their
-hashes differ from those of earlier runs (section 7).
+hashes differ from those of earlier runs (section 8).
 
 3 Own checks
 ============
@@ -172,7 +173,37 @@ The memory of the machine peaked at 44.9 GB of 47 GB with this run and the
 drc check's last part side by side, the command's own process holding
 20 GB of it.
 
-6 CI
+6 Sign-off command on release 1.1
+=================================
+
+Once the ECO's release bars had ended, the sign-off command ran on release
+1.1 as ``make signoff`` runs it, beside the drc check's last part, from
+17:55, in 6,432 s on 6 jobs::
+
+    signoff run signoff/narmada.toml -j 6 --out build/signoff/narmada
+
+    PASS  bench        16 of 16 items passed, 44 s
+    PASS  coverage     12 of 12 items passed, 166 s
+    PASS  slack        84 of 84 items passed, 773 s
+    PASS  equiv        6 of 6 items passed, 787 s
+    OPEN  routing      5 of 6 items passed, 3105 s
+    PASS  ir           2 of 2 items passed, 3690 s
+    PASS  drc          3 of 3 items passed, 4389 s
+    PASS  gatesim      24 of 24 items passed, 5194 s
+    PASS  mutants      2 of 2 items passed, 5428 s
+    PASS  lvs          25 of 25 items passed, 6405 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN narmada (not signed off): 29 passed; open: routing;
+    not applicable: frozen, rebuilt, levels, faults
+
+The run matches r16's: every check but routing passed, and the record check
+held the layout's 18 figures to release 1.1's record. The routing check
+counts the same 46 bond-pad nets, so the ``tool:`` row stays for ``narmada``
+too. With this run every step of ``make signoff`` has run on the build of
+one clean checkout, the sign-off command on the ECO with its release bars in
+place of the plain run, though not as one ``make signoff`` command.
+
+7 CI
 ====
 
 CI ran on a fresh clone with an empty HOME and a new build folder and
@@ -188,15 +219,13 @@ passed in 14 minutes, 7 steps of 7::
 The ECO configuration's bench step shows the open case of ``signoff/pending``
 as OPEN, as in r18.
 
-7 Failed or not run
+8 Failed or not run
 ===================
 
-* The sign-off command did not run on release 1.1 (``signoff/narmada.toml``)
-  beside the ECO's release bars, since the two runs together with the drc
-  check's last part need more than the machine's 47 GB. ``make signoff``
-  therefore has not run as one command from a clean checkout. Its steps ran
-  here one by one, all but that run, on the build of one clean checkout, and
-  r16 ran the release 1.1 command on the same layout inputs.
+* ``make signoff`` did not run as one command. Its steps ran one by one on
+  the build of one clean checkout (sections 1, 3, 5 and 6), since its two
+  sign-off runs of about two hours each, one after the other, and the
+  extra-rule DRC do not fit together in one session.
 * The bench case ``tach_clear_mark`` fails, with its two gate-level runs, and
   stops coverage and mutants, as in r18. These stay the listed misses of
   ``signoff/pending``.

@@ -199,7 +199,8 @@ means the figure was not produced at that stage.
      - none; both releases rebuilt from a clean checkout, the extra-rule
        DRC on the ECO GDS, and the release bars of ECO 1
      - ECO DEF equal to r18's; own checks pass; DRC with the extra rules
-       PASS (863 rules); release bars SIGNOFF FAIL on the open items alone
+       PASS (863 rules); release bars SIGNOFF FAIL on the open items alone;
+       release 1.1 SIGNOFF OPEN (routing tool row)
      - +0.234 (sign-off)
      - 0
      - +0.061 (sign-off)
