@@ -97,10 +97,9 @@ groute: place
 include flow/route.mk
 
 # ---------------------------------------------------------------- final layout judged
-# FINAL names the variant whose final layout the own checks judge: eco,
-# release 1.1 and the default, or eco1 for ECO 1. A later layout's checks
-# write under build/<variant> and log their flow runs in its own folders,
-# while those of release 1.1 write where they always have.
+# FINAL names the variant whose final layout the own checks judge, eco by
+# default. Another variant's checks write under build/<variant> and log
+# their flow runs in its own folders.
 FINAL      ?= eco
 FINAL_OUT  := $(if $(filter eco,$(FINAL)),build,build/$(FINAL))
 CHECK_FLOW  = $(FLOW)$(if $(filter-out eco,$(FINAL)), FLOW_VARIANT=$(FINAL))
@@ -109,12 +108,6 @@ CHECK_FLOW  = $(FLOW)$(if $(filter-out eco,$(FINAL)), FLOW_VARIANT=$(FINAL))
 include scripts/checks.mk
 include scripts/views.mk
 include tests/netlist.mk
-include eco/eco1.mk
-
-# The reset check's RTL run on ECO 1 reads the patched copy.
-ifeq ($(FINAL),eco1)
-netsim-reset: eco1-src
-endif
 
 .PHONY: clock-report test-timing
 
@@ -137,66 +130,41 @@ test-timing:
 	done
 
 # ---------------------------------------------------------------- sign-off
-# Every stage is rebuilt from the committed files up to the final layout of
-# release 1.1, and ECO 1 is made on that layout from its patched sources.
-# The own checks then judge both final layouts, the spare check the ECO,
-# and the sign-off command each configuration. Each runs to its end, and
-# the target fails if any of them failed.
+# Every stage is rebuilt from the committed files up to the final layout.
+# The own checks then judge it, and the sign-off command the configuration.
+# Each runs to its end, and the target fails if any of them failed.
 OWN_CHECKS  := ci-floorplan clock-report test-timing utilization pin-list signal-layers signal-layers-negative \
                netsim-scan shift-toggles ir-shift netsim-bist netsim-reset netsim-negative \
                netsim-timed netsim-timed-negative
-ECO1_CHECKS := spares-eco1 spares-eco1-negative eco1-masks eco1-masks-negative
-FINALS      := eco eco1
 
-# The two sign-off runs go one after the other, since each takes about
-# 30 GB. SIGNOFF_FLAGS reach both, for example -j 12.
-SIGNOFF_ECO1  := signoff run signoff/narmada_eco1.toml
+# SIGNOFF_FLAGS reach the sign-off command, for example -j 12.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory eco1-src eco1-synth
-	$(MAKE) --no-print-directory eco1
 	@failed=""; \
-	for final in $(FINALS); do \
-	    for check in $(OWN_CHECKS); do \
-	        echo "==== $$check on $$final"; \
-	        $(MAKE) --no-print-directory $$check FINAL=$$final || failed="$$failed $$check:$$final"; \
-	    done; \
-	done; \
-	for check in $(ECO1_CHECKS); do \
+	for check in $(OWN_CHECKS); do \
 	    echo "==== $$check"; \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	echo "==== sign-off command, release 1.1"; \
+	echo "==== sign-off command"; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/narmada || failed="$$failed signoff"; \
-	echo "==== sign-off command, ECO 1"; \
-	$(SIGNOFF_ECO1) $(SIGNOFF_FLAGS) --out build/signoff/narmada_eco1 || failed="$$failed signoff-eco1"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # ---------------------------------------------------------------- DRC with the extra rules
-# The kit's extra DRC rules judge a final GDS in a drc run of their own,
-# since they take over two hours, most of it in one deck on a single thread.
-# The configuration is the sign-off one with the extra rules turned on.
-DRC_EXTRA      := build/drc-extra
-DRC_EXTRA_ECO1 := build/eco1/drc-extra
+# The kit's extra DRC rules judge the final GDS in a drc run of their own,
+# since they take about four hours, most of it in one deck on a single
+# thread. The configuration is the sign-off one with the extra rules on.
+DRC_EXTRA := build/drc-extra
 
-# $(1) sign-off configuration, $(2) folder
-define drc-extra
-rm -rf $(2)
-mkdir -p $(2)
-sed 's/^extra_rules = false$$/extra_rules = true/' $(1) > $(2)/$(notdir $(1))
-grep -q '^extra_rules = true$$' $(2)/$(notdir $(1))
-signoff run $(2)/$(notdir $(1)) --only drc --out $(2)/out -j $(THREADS)
-endef
-
-.PHONY: drc-extra drc-extra-eco1
+.PHONY: drc-extra
 drc-extra:
-	$(call drc-extra,signoff/narmada.toml,$(DRC_EXTRA))
-
-drc-extra-eco1:
-	$(call drc-extra,signoff/narmada_eco1.toml,$(DRC_EXTRA_ECO1))
+	rm -rf $(DRC_EXTRA)
+	mkdir -p $(DRC_EXTRA)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/narmada.toml > $(DRC_EXTRA)/narmada.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/narmada.toml
+	signoff run $(DRC_EXTRA)/narmada.toml --only drc --out $(DRC_EXTRA)/out -j $(THREADS)
 
 # ---------------------------------------------------------------- pictures
 # The layout tool draws nothing, so OpenROAD draws the globally routed design
@@ -246,7 +214,7 @@ equiv: $(EQUIV)/proved
 # Each step stands alone, and the ci target runs them in order up to the
 # first that fails.
 CI        := build/ci
-CI_STEPS  := ci-model ci-function ci-flow equiv ci-early ci-floorplan ci-eco1
+CI_STEPS  := ci-model ci-function ci-flow equiv ci-early ci-floorplan
 SIGNOFF   := signoff run signoff/narmada.toml
 
 .PHONY: ci $(CI_STEPS)
@@ -266,23 +234,8 @@ ci-early: global-place
 	EXPORT_DB=$(PLACED_DB) EXPORT_DEF=$(CI)/3_3_place_gp.def $(LAYOUT) flow/export_def.tcl
 	$(SIGNOFF) --early $(CI)/3_3_place_gp.def --out build/signoff/ci-early
 
-# The ECO places, moves and restitches nothing, so a later layout is held
-# to the same rules on its final database rather than on a placed one. The
-# routing layers may end below Metal5 there, and the spare cells that the
-# ECO's change list names are counted apart.
-ifeq ($(FINAL),eco)
 ci-floorplan: global-place
 	$(CHECK_FLOORPLAN)
-else
-ci-floorplan:
-	CHECK_DB=$(LAYOUTS)/$(FINAL)/6_final.odb CHECK_FINAL=1 CHECK_SPARES_USED="$(call spares-named,$(FINAL))" \
-	    $(LAYOUT) scripts/check_floorplan.tcl
-endif
-
-# The patched copy of ECO 1: its cases made again and read by its model,
-# and its bench on them.
-ci-eco1: eco1-model
-	$(SIGNOFF_ECO1) --only lock,design,bench --out build/signoff/ci-eco1
 
 ci:
 	@passed=0; failed=0; left=""; \

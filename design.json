@@ -59,16 +59,16 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=smoke",
+   "+test=smoke+tach_mute",
    "+test=workload",
    "+test=config_in_solve",
    "+test=bist_mid_solve",
-   "+test=extract_ahead",
+   "+test=extract_ahead+tach_clear_mark",
    "+test=reset_domains",
    "+test=reset_pin",
    "+test=tach_range",
-   "+test=errors",
-   "+test=bank_per_order",
+   "+test=errors+tach_clear",
+   "+test=bank_per_order+tach_restart",
    "+test=random_a",
    "+test=random_b"
   ]

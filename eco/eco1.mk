@@ -113,3 +113,63 @@ eco1-masks-negative:
 	if $(ECO1_MASK_CHECK) -rd allowed= -rd report=$(abspath $(ECO1))/masks_negative.tsv > $(ECO1)/masks_negative.log 2>&1; then \
 	    echo "eco1-masks-negative: passed, but a failure was expected"; exit 1; fi
 	grep -m 1 "layers changed outside" $(ECO1)/masks_negative.log
+
+# ---------------------------------------------------------------- spare cells of ECO 1
+# The spare cells and ties of the ECO's final database against those of
+# release 1.1, one session each. The spares in use must be exactly those
+# that the ECO's change list names, and every other must be as released.
+SPARES_CHECK  = $(ECO1)/checks/spares
+SPARES_BROKEN = $(ECO1)/checks/spares-negative
+
+# $(1) variant: the spare cells that its change list names
+spares-named = $(shell awk -F '\t' '$$1 == "spare" { print $$2 }' $(LAYOUT_REPORTS)/$(1)/$(1)_changes.tsv)
+
+# $(1) database, $(2) log, beside which its record is written, $(3) the
+# spare cells expected in use. Only a run that exits with 0 and prints its
+# verdict passes.
+define spares-run
+SPARES_DB=$(1) SPARES_RECORD=$(basename $(2)).tsv SPARES_RELEASE=$(SPARES_CHECK)/release.tsv \
+SPARES_EXPECTED="$(strip $(3))" $(LAYOUT) scripts/check_spares.tcl > $(2) 2>&1; status=$$?; \
+grep -v -e "^generated-by" -e "^read " -e "^\[INFO ORD" $(2); \
+[ $$status -eq 0 ] && grep -q "^Spare check passed" $(2)
+endef
+
+.PHONY: spares-eco1 spares-eco1-negative
+
+spares-eco1:
+	rm -rf $(SPARES_CHECK)
+	mkdir -p $(SPARES_CHECK)
+	SPARES_DB=$(LAYOUTS)/eco/6_final.odb SPARES_RECORD=$(SPARES_CHECK)/release.tsv \
+	    $(LAYOUT) scripts/check_spares.tcl > $(SPARES_CHECK)/release.log 2>&1 || { tail -20 $(SPARES_CHECK)/release.log; exit 1; }
+	grep "^Spare cells recorded" $(SPARES_CHECK)/release.log
+	@$(call spares-run,$(LAYOUTS)/eco1/6_final.odb,$(SPARES_CHECK)/eco1.log,$(call spares-named,eco1))
+
+# A copy of the ECO's database with one more spare pin rewired and one used
+# spare moved by a site, and the true database against a change list that
+# names one spare more. Each run must fail, and with its findings.
+SPARES_BREAK_PIN    ?= spare_1_nor0/A
+SPARES_BREAK_NET_OF ?= spare_57_mux0/S
+SPARES_BREAK_MOVE   ?= spare_55_mux0
+SPARES_EXTRA        ?= spare_2_aoi0
+
+# $(1) log, $(2) finding
+define spares-expect-failure
+grep -q "^Spare check failed" $(1) || { echo "$(1): no failure, but one was expected"; exit 1; }; \
+grep -E -m 3 "$(2)" $(1) || { echo "$(1): failed without the finding '$(2)'"; exit 1; }
+endef
+
+spares-eco1-negative: spares-eco1
+	rm -rf $(SPARES_BROKEN)
+	mkdir -p $(SPARES_BROKEN)
+	BREAK_DB=$(LAYOUTS)/eco1/6_final.odb BREAK_PIN=$(SPARES_BREAK_PIN) BREAK_NET_OF=$(SPARES_BREAK_NET_OF) \
+	    BREAK_MOVE=$(SPARES_BREAK_MOVE) BREAK_OUTPUT=$(SPARES_BROKEN)/6_final.odb \
+	    $(LAYOUT) scripts/break_spares.tcl > $(SPARES_BROKEN)/break.log 2>&1 || { tail -20 $(SPARES_BROKEN)/break.log; exit 1; }
+	grep "^Broken:" $(SPARES_BROKEN)/break.log
+	@$(call spares-run,$(SPARES_BROKEN)/6_final.odb,$(SPARES_BROKEN)/rewired.log,$(call spares-named,eco1)); \
+	$(call spares-expect-failure,$(SPARES_BROKEN)/rewired.log,$(firstword $(subst /, ,$(SPARES_BREAK_PIN))) is in use but the change list does not name it); \
+	$(call spares-expect-failure,$(SPARES_BROKEN)/rewired.log,$(SPARES_BREAK_MOVE) moved); \
+	echo "$(SPARES_BROKEN)/rewired.log: failed as expected"
+	@$(call spares-run,$(LAYOUTS)/eco1/6_final.odb,$(SPARES_BROKEN)/listed.log,$(call spares-named,eco1) $(SPARES_EXTRA)); \
+	$(call spares-expect-failure,$(SPARES_BROKEN)/listed.log,$(SPARES_EXTRA) is named by the change list but is as released); \
+	echo "$(SPARES_BROKEN)/listed.log: failed as expected"
+	rm $(SPARES_BROKEN)/6_final.odb

@@ -344,6 +344,53 @@ class Stimulus:
         self.reset(400)
         self.idle(8)
 
+    # The tach synchronizer leaves reset low, so a tach held high through the
+    # end of a reset reads as an edge and the first frame becomes a mark frame.
+    def reset_with_tach_high(self, nanoseconds=400):
+        self.tach(1)
+        self.idle(10)
+        self.reset(nanoseconds)
+        self.idle(8)
+        self.tach(0)
+
+    # Mark frame with a CTRL write in the same stream, right ahead of its
+    # SAMPLES burst or a given number of idle cycles behind it. The port clock
+    # is changed only after the tach pulse, which keeps its guard in time.
+    def mark_frame_with_control(self, control, ahead=False, gap=1, port=40000):
+        chip = self.chip
+        while not self.rotor.peek()[0]:
+            self.frame()
+        mark, angle = self.rotor.next()
+        if not mark:
+            raise RuntimeError('%s: no mark planned for this frame' % self.name)
+        data = self.acoustics.samples(angle)
+        self.idle_until(self.last_frame_start + self.spacing)
+        if ahead:
+            self.idle_until(chip.last_commit + model.QUIET)
+        self.idle_until(chip.last_samples_word + model.TACH_GUARD)
+        self.tach(1)
+        self.idle(10)
+        self.tach(0)
+        self.idle_until(chip.last_tach_edge + model.TACH_GUARD)
+        self.last_frame_start = self.now()
+        if port != 40000:
+            self.port_clock(port)
+        if ahead:
+            self.port_words([REGISTER, control])
+            self.idle(1)
+        self.port_words([SAMPLES] + data)
+        self.idle(1)
+        if not ahead:
+            self.idle(gap - 1)
+            self.port_words([REGISTER, control])
+            self.idle(1)
+        if port != 40000:
+            self.port_clock(40000)
+
+    def until_locked(self):
+        while not self.chip.tracker.locked:
+            self.frame()
+
     def settle_after_reset(self):
         self.idle_until(self.chip.clear_until + 1)
 
@@ -408,6 +455,13 @@ class Stimulus:
             '',
             'Masked: status words 3 and 4 (solve cycles) in every status packet.',
         ]
+        if counts['muted'] or counts['held_solves']:
+            lines.append('Held by the tach alarm: revolutions not extracted %d, solves not started %d.'
+                         % (counts['muted'], counts['held_solves']))
+        if counts['uncertain_clears']:
+            lines.append('Masked: the alarm bits and error counts that a CTRL.clear may or may not reach before')
+            lines.append('the status is sampled, in %d of the %d frames followed closely by a clear.'
+                         % (counts['uncertain_clears'], counts['late_clears']))
         if counts['masked_frames']:
             lines.append('Masked: status word 0 bit 5 (memory clear done) in %d frames committed while'
                          % counts['masked_frames'])
@@ -617,8 +671,13 @@ def run_bist_mid_solve():
     # the revolution cut by BIST must fail the steadiness check
     stimulus.rotor.plan(73 - stimulus.rotor.phase, [64] * 7)
     stimulus.until_mark()
-    for _ in range(4):
-        stimulus.until_mark()
+
+    # host clears the tach alarm once lock is reported again
+    stimulus.until_mark()
+    stimulus.until_mark()
+    stimulus.control(ADAPT | OUTPUT | CLEAR)
+    stimulus.until_mark()
+    stimulus.until_mark()
     stimulus.frames(44)
 
     # BIST inside a steady revolution while locked
@@ -639,7 +698,8 @@ def run_bist_mid_solve():
         'revolution run. No frames are sent until bist_done. Afterwards every order is unloaded and',
         'u_err and u_amp read zero. Order 0 is reloaded and committed without a reset. Its first',
         'outputs are zero, the revolution cut by the run is made unsteady (73 frames) so that it is',
-        'not extracted, and after the new lock the first solves start from zero errors and amplitudes.',
+        'not extracted and raises the tach alarm. The host clears the alarm once lock is reported',
+        'again, and the solves from the next mark on start from zero errors and amplitudes.',
         '',
         'A second run starts 44 frames after a mark, past its swap, in a steady revolution of 64',
         'frames. The tracker stays locked, and that revolution is complete and valid but is not',
@@ -889,9 +949,11 @@ def run_tach_range():
         'Lock at 64 frames a revolution and adaptation of orders 0 and 2 to nonzero amplitudes. The',
         'tach then stops while locked: outputs stay on at point 127 until the 1024th frame after the',
         'mark, which clears lock, raises the tach alarm and zeroes the outputs. The tach restarts at',
-        '1023 frames a revolution and locks after two revolutions, with points placed at N_prev 1023',
-        'and a solve that moves the amplitudes again. After CTRL.clear a revolution of 130 frames',
-        '(changed by more than N/8, and short) clears lock and raises tach and short_rev again.',
+        '1023 frames a revolution and locks after two revolutions, with points placed at N_prev 1023.',
+        'The tach alarm is still set, so the outputs stay zero and the solve of that mark is held',
+        'off. CTRL.clear 70 frames later brings the outputs back from the amplitudes held since the',
+        'stop. A revolution of 130 frames (changed by more than N/8, and short) then clears lock and',
+        'raises tach and short_rev again.',
     ]
 
 
@@ -1157,6 +1219,207 @@ def run_random(name, seed, jump, factor, jitter=False):
     return stimulus, story
 
 
+def run_tach_mute():
+    stimulus = Stimulus('tach_mute', 113)
+    rng = stimulus.rng
+    harmonics = [1, 2, 4, 3, 5, 6, 7, 8]
+    control = ADAPT | OUTPUT
+    standard_start(stimulus, harmonics, mu=0xC000, leak=0, average=2, swap=32, orders=[0, 1])
+    stimulus.acoustics = Acoustics(rng, tones_for(rng, [1, 2], 6000))
+    stimulus.rotor.plan(2, [64] * 6 + [73] + [64] * 7)
+    for _ in range(6):
+        stimulus.until_mark()
+    stimulus.frames(40)
+
+    # alarm while playing, then new tones through the mute
+    stimulus.until_mark()
+    stimulus.acoustics = Acoustics(rng, tones_for(rng, [1, 2], 9000))
+    for _ in range(4):
+        stimulus.until_mark()
+    stimulus.frames(40)
+    stimulus.control(control | CLEAR)
+    for _ in range(3):
+        stimulus.until_mark()
+    stimulus.frames(40)
+    stimulus.end()
+    return stimulus, [
+        'Orders 0 and 1 adapt at 64 frames a revolution with AVG 2 until their amplitudes are nonzero.',
+        'A revolution of 73 frames (changed by more than N/8) then clears lock and raises the tach',
+        'alarm while the outputs play, and the microphone tones change. Lock returns two marks later,',
+        'and the outputs stay zero, no solve starts and no revolution is extracted through two locked',
+        'revolutions and 40 frames of a third. CTRL.clear brings the outputs back at the next frame',
+        'from the held amplitudes, a solve starts at the next mark, the revolution in which the clear',
+        'came is not extracted, and the next one is. The amplitudes of the following solves show',
+        'whether any muted revolution was averaged into u_err.',
+    ]
+
+
+def run_tach_restart():
+    stimulus = Stimulus('tach_restart', 114)
+    rng = stimulus.rng
+    harmonics = [2, 1, 3, 4, 5, 6, 7, 8]
+    control = ADAPT | OUTPUT
+    stimulus.start()
+    stimulus.reset_with_tach_high()
+    stimulus.configure(control, harmonics, 0xA000, 0, 1, 32)
+    stimulus.registers(16, gains(rng))
+    for order in (0, 1):
+        stimulus.load(order, OrderData(rng, 5000))
+    stimulus.commit(0x03)
+    stimulus.settle_after_reset()
+    stimulus.acoustics = Acoustics(rng, tones_for(rng, [2, 1], 6000))
+
+    # short first revolution, unsteady second, lock with the drive muted
+    stimulus.rotor.plan(64, [73] * 5 + [83] + [73] * 2)
+    stimulus.until_locked()
+    stimulus.frames(4)
+    stimulus.control(control | CLEAR)
+    for _ in range(2):
+        stimulus.until_mark()
+    stimulus.frames(40)
+
+    # alarm, then a core reset during the mute
+    stimulus.until_mark()
+    stimulus.until_mark()
+    stimulus.frames(10)
+    stimulus.idle_until(stimulus.chip.last_commit + model.QUIET)
+    stimulus.control(control | RST_CORE)
+    stimulus.idle(25)
+    stimulus.commit(0x03)
+    stimulus.settle_after_reset()
+
+    # a tach edge ahead of the first frame commit
+    stimulus.idle_until(stimulus.chip.last_samples_word + model.TACH_GUARD)
+    stimulus.tach(1)
+    stimulus.idle(10)
+    stimulus.tach(0)
+    stimulus.idle(model.TACH_GUARD)
+    stimulus.rotor.plan(64, [73] * 6)
+    stimulus.until_locked()
+    stimulus.frames(44)
+
+    # BIST during the mute, then the host clears the alarm
+    stimulus.idle_until(stimulus.chip.last_commit + model.DRIVE_BUSY)
+    stimulus.bist(100)
+    stimulus.wait_bist()
+    stimulus.settle_after_reset()
+    stimulus.frames(2)
+    stimulus.load(0, OrderData(rng, 5000))
+    stimulus.commit(0x01)
+    stimulus.until_mark()
+    stimulus.frames(4)
+    stimulus.control(control | CLEAR)
+    stimulus.until_mark()
+    stimulus.frames(40)
+    stimulus.end()
+    return stimulus, [
+        'rst_n is pulsed with tach held high through its end, so the first frame is a mark frame and',
+        'the first revolution is short (64 frames of a 73-frame shaft). The second is unsteady against',
+        'it and raises the tach alarm, so the drive stays muted after lock until the host writes',
+        'CTRL.clear once lock is reported, and a solve starts at the next mark. A revolution of 83',
+        'frames raises the alarm again, and CTRL.rst_core is written during the mute: the alarm is',
+        'kept, since the register block is reset only by rst_n, and the status packets show it until',
+        'the next alarm. A tach edge then comes before the first frame commit after the core reset,',
+        'which again gives a short first revolution (64 frames) and an unsteady second that raises',
+        'the alarm again. After lock a BIST run is made during the mute, order 0 is reloaded, and',
+        'the next mark still starts no solve. The host clears the alarm and the next mark solves.',
+    ]
+
+
+def run_tach_clear():
+    stimulus = Stimulus('tach_clear', 115)
+    rng = stimulus.rng
+    harmonics = [1, 3, 2, 4, 5, 6, 7, 8]
+    control = ADAPT | OUTPUT
+    standard_start(stimulus, harmonics, mu=0xA000, leak=0, average=0, swap=32, orders=[0, 1])
+    stimulus.acoustics = Acoustics(rng, tones_for(rng, [1, 3], 6000))
+
+    # Revolutions of 3 frames raise the tach alarm at every mark after the
+    # first. CTRL.clear follows each mark frame at a port clock and a gap that
+    # place it from about 2 to about 200 core cycles after the alarm.
+    trials = [(7000, 1), (10000, 1), (40000, 1), (40000, 5), (40000, 11), (40000, 19),
+              (40000, 29), (40000, 43)]
+    stimulus.rotor.plan(2, [3] * (len(trials) + 1) + [73] * 4 + [83] + [73] * 2 + [83] + [73] * 5)
+    stimulus.until_mark()
+    for port, gap in trials:
+        stimulus.mark_frame_with_control(control | CLEAR, gap=gap, port=port)
+        stimulus.frames(2)
+
+    # a clear right ahead of the mark frame leaves its alarm set
+    stimulus.mark_frame_with_control(control | CLEAR, ahead=True)
+    stimulus.until_locked()
+    stimulus.frames(4)
+    stimulus.control(control | CLEAR)
+
+    # alarm erased right behind its mark frame: the next lock solves
+    stimulus.until_mark()
+    stimulus.mark_frame_with_control(control | CLEAR, gap=1, port=7000)
+    stimulus.until_locked()
+    stimulus.frames(40)
+
+    # clear right ahead of an alarm: the next lock stays muted
+    stimulus.mark_frame_with_control(control | CLEAR, ahead=True)
+    stimulus.until_locked()
+    stimulus.until_mark()
+    stimulus.frames(40)
+    stimulus.control(control | CLEAR)
+    stimulus.until_mark()
+    stimulus.frames(40)
+    stimulus.end()
+    return stimulus, [
+        'Orders 0 and 1 are loaded. Revolutions of 3 frames raise the tach alarm at each mark after',
+        'the first, and CTRL.clear follows each mark frame in the same stream: behind one idle cycle',
+        'at port clocks of 7 and 10 ns (about 2 and 4 core cycles after the alarm, the first with the',
+        'FIFO backed up), and behind 1, 5, 11, 19, 29 and 43 idle cycles at 40 ns (about 9 to 200',
+        'core cycles).',
+        'The status packet of the mark frame shows the alarm erased where the clear comes before',
+        'the hand-over, shows it set where the clear comes after, and is masked in between. A clear',
+        'in the cycle of the alarm cannot be made from the pins, so a clear right ahead of the mark',
+        'frame stands for it, and that alarm stays set.',
+        '',
+        'After lock and a clear, a revolution of 83 frames raises the alarm with a clear queued',
+        'right behind its mark frame at 7 ns: the alarm is erased, and the next lock plays and',
+        'solves. Another revolution of 83 frames raises the alarm after a clear right ahead of its',
+        'mark frame: the next lock stays muted and holds off two solves, until a last clear.',
+    ]
+
+
+def run_tach_clear_mark():
+    stimulus = Stimulus('tach_clear_mark', 116)
+    rng = stimulus.rng
+    harmonics = [1, 2, 3, 4, 5, 6, 7, 8]
+    control = ADAPT | OUTPUT
+    standard_start(stimulus, harmonics, mu=0xC000, leak=0, average=0, swap=32, orders=[0, 1])
+    stimulus.acoustics = Acoustics(rng, tones_for(rng, [1, 2], 8000))
+    stimulus.rotor.plan(2, [64] * 3 + [73] + [64] * 7)
+    for _ in range(4):
+        stimulus.until_mark()
+
+    # alarm before any extraction, lock again with the drive muted
+    for _ in range(3):
+        stimulus.until_mark()
+
+    # The point 0 of the next revolution follows point 127 of this one
+    # through the resampler, so it is written after a clear that follows
+    # the mark frame this closely.
+    stimulus.mark_frame_with_control(control | CLEAR, gap=1)
+    for _ in range(3):
+        stimulus.until_mark()
+    stimulus.frames(40)
+    stimulus.end()
+    return stimulus, [
+        'Orders 0 and 1 are loaded and the tracker locks at 64 frames a revolution. The first locked',
+        'revolution is 73 frames long, so it raises the tach alarm before any revolution has been',
+        'extracted. Lock returns two marks later with the drive muted, and at the next mark, while',
+        'points are being placed, CTRL.clear follows the SAMPLES burst of the mark frame after one',
+        'idle cycle. The revolution that starts at that mark frame started while the alarm was set',
+        'and is not extracted, although its point 0 reaches the angle buffer only after the clear.',
+        'The solves of the next two marks therefore still see zero errors, and only the third moves',
+        'the amplitudes. An extraction of that revolution would show in the outputs from the swap',
+        'of the second mark on.',
+    ]
+
+
 RUNS = [
     ('smoke', run_smoke),
     ('workload', run_workload),
@@ -1170,6 +1433,10 @@ RUNS = [
     ('bank_per_order', run_bank_per_order),
     ('random_a', lambda: run_random('random_a', 111, jump=False, factor='tame', jitter=True)),
     ('random_b', lambda: run_random('random_b', 112, jump=True, factor='wild')),
+    ('tach_mute', run_tach_mute),
+    ('tach_restart', run_tach_restart),
+    ('tach_clear', run_tach_clear),
+    ('tach_clear_mark', run_tach_clear_mark),
 ]
 
 

@@ -28,6 +28,8 @@ SOFT_END_MAX = 20
 CLEAR = 100           # memory clear after a reset or a BIST run ends
 CLEAR_MIN = 55        # the clear after rst_n lasts at least this long (256 core cycles)
 HANDOVER_MAX = 40     # SAMPLES last word to its status sampled (184 core cycles)
+HANDOVER_MIN = 24     # status surely not yet sampled (110 core cycles)
+PLACE_GUARD = 3       # point placement of a frame surely ended (14 core cycles)
 PIN_SETTLE = 3        # words this close to rst_n are uncertain
 TEST_FRAME_GAP = 400  # SAMPLES frames apart in the test modes, where a core cycle is a round
 TEST_CLEAR = 300      # memory clear after entry to the test modes (256 rounds)
@@ -298,6 +300,7 @@ class Tracker:
         self.last_point = 0
         self.buffer = None
         self.tainted = False
+        self.muted = False
 
 
 class Chip:
@@ -309,7 +312,8 @@ class Chip:
         self.counts = {name: 0 for name in (
             'frames', 'marks', 'solves', 'swaps', 'kept', 'late', 'extractions',
             'short', 'gradient_saturated', 'substitution_saturated', 'amplitude_saturated',
-            'sample_saturated', 'sample_nonzero', 'masked_frames', 'cut')}
+            'sample_saturated', 'sample_nonzero', 'masked_frames', 'cut', 'muted', 'held_solves',
+            'late_clears', 'uncertain_clears')}
         self.matrix = [[None] * MATRIX_WORDS for _ in range(8)]
         self.factor = [[None] * FACTOR_WORDS for _ in range(8)]
         self.burst = None
@@ -578,6 +582,11 @@ class Chip:
 
     def _alarm(self, alarm):
         self.alarms |= alarm
+        if alarm & TACH:
+            self.tracker.muted = True
+
+    def _muted(self):
+        return bool(self.alarms & TACH)
 
     def _config_write(self, when, kind, order, address, value):
         self._core_access(when)
@@ -606,12 +615,7 @@ class Chip:
             self.adapt = value & 1
             self.output = (value >> 1) & 1
             if value & 0x04:
-                if when - self.flood_last < FLOOD_SETTLE:
-                    raise TimingHazard('CTRL.clear too close to a FIFO overflow')
-                self.alarms = 0
-                self.errors = 0
-                self.overflows = 0
-                self.overflows_unknown = False
+                self._clear(when)
             if value & 0x08:
                 if not last:
                     raise TimingHazard('words follow a sample domain reset in its own burst')
@@ -653,6 +657,44 @@ class Chip:
 
         self._touch(when)
 
+    def _clear(self, when):
+        if when - self.flood_last < FLOOD_SETTLE:
+            raise TimingHazard('CTRL.clear too close to a FIFO overflow')
+        self.alarms = 0
+        self.errors = 0
+        self.overflows = 0
+        self.overflows_unknown = False
+        if self.watch is not None and when < self.watch[0] + QUIET:
+            self._late_clear(when)
+
+    # A clear soon after a commit cannot change the samples once the point
+    # placement has ended, while the status packet shows it only if the clear
+    # came before the hand-over. Bits that the clear may or may not reach are
+    # masked, and the bits that it changed are not compared again.
+    def _late_clear(self, when):
+        commit, seq, words, clearing, inside, start = self.watch
+        after = self._frame_words(seq, clearing, counts=False, inside=inside)
+        delay = when - commit
+        expected = list(words)
+        settled = list(words)
+        for index, ((mask, value), (_, other)) in enumerate(zip(words, after)):
+            changed = (value ^ other) & mask
+            if not changed:
+                continue
+            if index <= 16:
+                if delay < PLACE_GUARD:
+                    raise TimingHazard('CTRL.clear %.1f cycles after a commit may meet its placement' % delay)
+            elif delay < HANDOVER_MIN:
+                expected[index] = (mask, other & mask)
+            elif delay <= HANDOVER_MAX:
+                expected[index] = (mask & ~changed, value & mask & ~changed)
+            settled[index] = (mask & ~changed, other & mask & ~changed)
+        self.expect[start:start + len(words)] = expected
+        self.watch = (commit, seq, settled, clearing, inside, start)
+        self.counts['late_clears'] += 1
+        if HANDOVER_MIN <= delay <= HANDOVER_MAX and expected != words:
+            self.counts['uncertain_clears'] += 1
+
     def _extract_quiet(self, when, name):
         if self.extract_time is not None and when - self.extract_time < EXTRACT_BUSY:
             raise TimingHazard('%s changed while an extraction may run' % name)
@@ -677,9 +719,12 @@ class Chip:
     def _soft_core(self, when):
         if self.bist_done or self.bist_fail:
             raise TimingHazard('core reset after BIST leaves bist_done open')
-        if self.tach_level or when - self.last_tach_edge < SOFT_END_MAX + 5:
+        if when - self.last_tach_edge < SOFT_END_MAX + 5:
             raise TimingHazard('tach active around a core reset')
         self._reset_core()
+
+        # the tach synchronizer leaves reset low, so a high tach reads as an edge
+        self.tracker.pending = bool(self.tach_level)
         self.clear_until = when + SOFT_END_MAX + CLEAR
         self.core_resets.append(when)
         self._touch(when)
@@ -700,8 +745,8 @@ class Chip:
             raise TimingHazard('rst_n shorter than 200 ns')
         if now - self.last_commit < DRIVE_BUSY:
             raise TimingHazard('rst_n while a frame may be in flight')
-        if self.tach_level or now - self.last_tach_edge < 5:
-            raise TimingHazard('tach active around rst_n')
+        if now - self.last_tach_edge < 5:
+            raise TimingHazard('tach edge around rst_n')
         if self.bist_running:
             raise TimingHazard('rst_n during BIST')
 
@@ -718,6 +763,7 @@ class Chip:
         self.started = True
         self._reset_port()
         self._reset_core()
+        self.tracker.pending = bool(self.tach_level)
         self.fifo_level = 0.0
         self.flood_level = 0.0
         self.flood_possible = False
@@ -883,7 +929,10 @@ class Chip:
                 raise TimingHazard('mark while the extraction may still run')
             self.extract_time = None
             if self.tracker.locked and self.adapt:
-                self._start_solve(when)
+                if self._muted():
+                    self.counts['held_solves'] += 1
+                else:
+                    self._start_solve(when)
             if buffer is not None:
                 self._extract(buffer)
                 self.extract_time = when
@@ -893,8 +942,8 @@ class Chip:
         words = self._frame_words(self.seq, clearing, inside=inside)
         if clearing and not inside:
             self.counts['masked_frames'] += 1
+        self.watch = (when, self.seq, words, clearing, inside, len(self.expect))
         self.expect.extend(words)
-        self.watch = (when, self.seq, words, clearing, inside)
         self.counts['frames'] += 1
         self.seq = (self.seq + 1) & 0xFFF
         self.last_commit = when
@@ -922,10 +971,13 @@ class Chip:
                 if not valid and (known or not in_range):
                     self._alarm(TACH)
                 tracker.locked = valid and tracker.previous_valid
-                # A BIST run after point 0 overwrote the angle buffer.
+                # A BIST run after point 0 overwrote the angle buffer, and a
+                # revolution that the tach alarm touched is dropped likewise.
                 if valid and complete:
                     if tracker.tainted:
                         self.counts['cut'] += 1
+                    elif tracker.muted:
+                        self.counts['muted'] += 1
                     else:
                         buffer = tracker.buffer
                 tracker.previous_valid = valid
@@ -942,6 +994,7 @@ class Chip:
             tracker.last_point = 0
             tracker.buffer = [None] * 128
             tracker.tainted = False
+            tracker.muted = self._muted()
             if tracker.placing:
                 self._place(0)
             return True, buffer
@@ -1043,7 +1096,7 @@ class Chip:
     # -----------------------------------------------------------------------
 
     def _samples(self, counts=None, hidden=0):
-        if not (self.tracker.locked and self.output):
+        if not (self.tracker.locked and self.output) or self._muted():
             return [0] * 16
         return synthesize(self.amplitude, self.active & ~hidden, self.bank, self.harmonic,
                           self.gain, self.tracker.last_point, counts)
@@ -1084,7 +1137,7 @@ class Chip:
     def _touch(self, when):
         if self.watch is None:
             return
-        commit, seq, words, clearing, inside = self.watch
+        commit, seq, words, clearing, inside, _ = self.watch
         if when >= commit + QUIET:
             return
         again = self._frame_words(seq, clearing, counts=False, inside=inside)

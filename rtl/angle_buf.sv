@@ -22,6 +22,7 @@ module angle_buf (
     output logic [63:0] rd_data,
 
     input  logic        bist_hold,
+    input  logic        tach_mute,
     output logic        resamp_idle,
 
     output logic        ab0_men,
@@ -172,10 +173,13 @@ module angle_buf (
                 end
             end
 
-            // The memory test overwrites both buffers.
-            if (bist_hold) begin
+            // The memory test overwrites both buffers, and no revolution
+            // that a tach mute touched is extracted.
+            if (bist_hold || tach_mute) begin
                 buffer_lost <= 2'b11;
-                request     <= 1'b0;
+            end
+            if (bist_hold) begin
+                request <= 1'b0;
             end
         end
     end

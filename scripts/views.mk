@@ -5,10 +5,9 @@
 .PHONY: views views-check check-view-gds check-view-lef check-view-netlists \
         check-view-timing
 
-# Release 1.2, the final layout of ECO 1, is handed off and is the default.
-# VIEW_FINAL=eco writes the views of release 1.1 into build/views-eco.
-VIEW_FINAL   ?= eco1
-VIEWS        := build/views$(if $(filter-out eco1,$(VIEW_FINAL)),-$(VIEW_FINAL))
+# The final layout is handed off.
+VIEW_FINAL   ?= eco
+VIEWS        := build/views
 VIEW_CHECKS  := $(VIEWS)/checks
 VIEW_LAYOUT  := $(BUILD)/results/ihp-sg13g2/narmada/$(VIEW_FINAL)
 VIEW_DB      := $(VIEW_LAYOUT)/6_final.odb

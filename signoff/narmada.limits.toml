@@ -4,8 +4,8 @@ kind = "block"
 kit  = "ihp-sg13g2"
 
 # planned size about 98,000 cells at two solver lanes, corrected from the first estimate of 32,000 by the
-# first synthesis; ceiling at twice that, since synthesis settings alone move the count by half
-cells = 196000
+# first synthesis; the check allows the synthesized netlist 1.5 times the plan, 147,000 logic cells
+cells = 98000
 
 # slow 1.08 V 125 C for setup, fast for hold, typical for power and IR drop
 [[corner]]

@@ -16,6 +16,7 @@ module drive_checker (
   input  logic        test_mode,
   input  logic        scan_en,
   input  var int      drive_resets,
+  input  var int      bist_runs,
   input  var real     period_ns,
   output logic        stalled,
   output int          expected_words,
@@ -54,7 +55,6 @@ module drive_checker (
   // Expected words
   // ==========================================================================
   logic [31:0] expected [0:expect_depth-1];
-  logic [31:0] length_word [0:0];
 
   // Every variable starts from its declaration, so that a run from a random
   // start state sees the same bench state at time zero.
@@ -72,40 +72,40 @@ module drive_checker (
   assign longest_solve  = solve_maximum;
   assign stalled        = stall_seen;
 
-  string test_name;
-  string case_folder;
-  string expect_path;
-  string length_path;
-  int    file;
+  // The testbench loads the cases of a run in order. Each case's words
+  // follow those of the case before it, over its padding line.
+  task automatic load_case(input string folder);
+    string       expect_path;
+    string       length_path;
+    int          file;
+    int          count;
+    logic [31:0] length_word [0:0];
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "smoke";
-    if (!$value$plusargs("cases=%s", case_folder))
-      case_folder = "tests/cases";
-    expect_path = {case_folder, "/", test_name, "/expect.hex"};
-    length_path = {case_folder, "/", test_name, "/expect.len"};
+    expect_path = {folder, "/expect.hex"};
+    length_path = {folder, "/expect.len"};
 
     file = $fopen(length_path, "r");
     if (file == 0) begin
       report($sformatf("cannot open %s", length_path));
-    end else begin
-      $fclose(file);
-      $readmemh(length_path, length_word);
-      expected_count = int'(length_word[0]);
+      return;
+    end
+    $fclose(file);
+    $readmemh(length_path, length_word);
+    count = int'(length_word[0]);
+    if (expected_count + count > expect_depth) begin
+      report($sformatf("%s takes the expected words past %0d", length_path, expect_depth));
+      return;
     end
 
     file = $fopen(expect_path, "r");
     if (file == 0) begin
       report($sformatf("cannot open %s", expect_path));
-    end else begin
-      $fclose(file);
-      $readmemh(expect_path, expected);
+      return;
     end
-
-    if (expected_count > expect_depth)
-      report($sformatf("expect.len gives %0d words, more than %0d", expected_count, expect_depth));
-  end
+    $fclose(file);
+    $readmemh(expect_path, expected, expected_count);
+    expected_count += count;
+  endtask
 
   // ==========================================================================
   // Reporting
@@ -177,6 +177,9 @@ module drive_checker (
   logic [11:0] frame_sequence      = '0;
   logic [11:0] last_sequence       = '0;
   logic        previous_unlocked   = 1;
+  logic        previous_muted      = 0;
+  logic [7:0]  previous_bank       = '0;
+  int          bist_runs_seen      = 0;
   logic [15:0] last_solve          = '0;
   realtime     header_time         = 0;
   logic [15:0] sample_buffer [0:sample_words-1];
@@ -270,6 +273,7 @@ module drive_checker (
 
   task automatic finish_status_packet();
     logic unlocked;
+    logic muted;
     logic any_sample;
 
     // the pin bits of status word 0 are hidden in the test modes
@@ -298,7 +302,22 @@ module drive_checker (
       any_sample |= |sample_buffer[index];
     if (unlocked && previous_unlocked && any_sample)
       report($sformatf("frame %0d: nonzero samples while the tracker is not locked", frame_sequence));
+
+    // The tach alarm (status 5, bit 3) mutes the outputs and holds off every
+    // solve, which the same two-frame rule covers. Once lock is back, a solve
+    // that ran when the alarm was raised has swapped, so the bank mask only
+    // moves if a new solve starts, or a BIST run clears it.
+    muted = status_buffer[5][3];
+    if (muted && previous_muted && any_sample)
+      report($sformatf("frame %0d: nonzero samples while the tach alarm is set", frame_sequence));
+    if (muted && previous_muted && !unlocked && !previous_unlocked &&
+        status_buffer[1][15:8] != previous_bank && bist_runs == bist_runs_seen)
+      report($sformatf("frame %0d: bank mask 0x%02h follows 0x%02h while the tach alarm holds off solves",
+                       frame_sequence, status_buffer[1][15:8], previous_bank));
     previous_unlocked = unlocked;
+    previous_muted = muted;
+    previous_bank = status_buffer[1][15:8];
+    bist_runs_seen = bist_runs;
 
     // a frame counts once its status packet is complete
     frame_count++;
@@ -350,6 +369,7 @@ module drive_checker (
     restart = 1;
     drive_reset_pending = 0;
     previous_unlocked = 1;
+    previous_muted = 0;
   endtask
 
   // ==========================================================================

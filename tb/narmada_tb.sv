@@ -65,6 +65,7 @@ module narmada_tb;
   // ==========================================================================
   logic bist_quiet   = 0;
   int   drive_resets = 0;
+  int   bist_runs    = 0;
   real  period_ns    = 8.695;
   logic stalled;
   int   expected_words;
@@ -90,6 +91,7 @@ module narmada_tb;
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .drive_resets   (drive_resets),
+    .bist_runs      (bist_runs),
     .period_ns      (period_ns),
     .stalled        (stalled),
     .expected_words (expected_words),
@@ -107,7 +109,7 @@ module narmada_tb;
   // ==========================================================================
   string test_name;
   string case_folder;
-  string stimulus_path;
+  string case_names [$];
   real   clock_high;
   real   smp_period = smp_nominal;
   real   smp_high   = 0.0;
@@ -123,8 +125,21 @@ module narmada_tb;
       test_name = "smoke";
     if (!$value$plusargs("cases=%s", case_folder))
       case_folder = "tests/cases";
-    stimulus_path = {case_folder, "/", test_name, "/stim.hex"};
+    split_cases();
     clock_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+  endtask
+
+  // A run can play several cases one after the other, named in +test=
+  // with + between them, for example +test=errors+tach_clear.
+  task automatic split_cases();
+    int first;
+
+    first = 0;
+    for (int index = 0; index <= test_name.len(); index++)
+      if (index == test_name.len() || test_name[index] == "+") begin
+        case_names.push_back(test_name.substr(first, index - 1));
+        first = index + 1;
+      end
   endtask
 
   // A stopped clock parks low at the end of its period.
@@ -214,6 +229,10 @@ module narmada_tb;
   int          stimulus_words = 0;
   real         time_limit     = 0.0;
 
+  // first event and expected word count of each case after the first
+  int          case_first [$];
+  int          case_words [$];
+
   // configuration decode for soft drive resets
   logic        port_previous_valid = 0;
   logic        burst_dropped       = 0;
@@ -253,25 +272,42 @@ module narmada_tb;
     return total;
   endfunction
 
+  // Each case is read over the end word of the one before it.
   task automatic load_stimulus();
-    int file;
+    string       folder;
+    string       path;
+    int          file;
+    int          words;
+    logic [31:0] length_word [0:0];
 
     for (int index = 0; index < stimulus_depth; index++)
       stimulus[index] = 32'hF000_0000;
 
-    file = $fopen(stimulus_path, "r");
-    if (file == 0) begin
-      fail($sformatf("cannot open %s", stimulus_path));
-      conclude();
-    end
-    $fclose(file);
-    $readmemh(stimulus_path, stimulus);
+    words = 0;
+    foreach (case_names[number]) begin
+      folder = {case_folder, "/", case_names[number]};
+      path = {folder, "/stim.hex"};
+      file = $fopen(path, "r");
+      if (file == 0) begin
+        fail($sformatf("cannot open %s", path));
+        conclude();
+      end
+      $fclose(file);
 
-    stimulus_words = 0;
-    while (stimulus_words < stimulus_depth && stimulus[stimulus_words][31:28] != 4'hF)
-      stimulus_words++;
-    if (stimulus_words == stimulus_depth)
-      fail("stim.hex has no end word");
+      if (number > 0) begin
+        case_first.push_back(stimulus_words);
+        case_words.push_back(words);
+      end
+      $readmemh(path, stimulus, stimulus_words);
+      while (stimulus_words < stimulus_depth && stimulus[stimulus_words][31:28] != 4'hF)
+        stimulus_words++;
+      if (stimulus_words == stimulus_depth)
+        fail($sformatf("%s has no end word", path));
+
+      u_checker.load_case(folder);
+      $readmemh({folder, "/expect.len"}, length_word);
+      words += int'(length_word[0]);
+    end
 
     time_limit = 2.0 * stimulus_time() + 1000000.0;
   endtask
@@ -371,6 +407,7 @@ module narmada_tb;
       end
     join_none
 
+    bist_runs++;
     bist_start = 1;
     #(real'(length) * 1ns);
     bist_start = 0;
@@ -387,16 +424,41 @@ module narmada_tb;
     bist_quiet = 0;
   end
 
+  // The drive port is drained ahead of the next case, whose first event is a
+  // reset that would cut a frame still in flight.
+  task automatic drain(input int words);
+    int last_count;
+    int quiet;
+
+    quiet = 0;
+    last_count = received_words;
+    while (received_words < words && quiet < drain_cycles) begin
+      repeat (100) @(posedge clk);
+      if (received_words == last_count)
+        quiet += 100;
+      else
+        quiet = 0;
+      last_count = received_words;
+    end
+  endtask
+
   task automatic play();
     logic [31:0] word;
     int          target;
+    int          next_case;
 
     if (stimulus[0][31:28] != 4'h4) begin
       #(power_on_reset * 1ns);
       rst_n = 1;
     end
 
+    next_case = 0;
     for (int index = 0; index < stimulus_words; index++) begin
+      if (next_case < case_first.size() && index == case_first[next_case]) begin
+        drain(case_words[next_case]);
+        repeat (quiet_cycles) @(posedge clk);
+        next_case++;
+      end
       word = stimulus[index];
       case (word[31:28])
         4'h1: port_cycle(word[16], word[15:0]);
@@ -480,9 +542,6 @@ module narmada_tb;
   endtask
 
   initial begin
-    int last_count;
-    int quiet;
-
     // rst_n falls at time zero, so the asynchronous resets act at once
     rst_n = 0;
     read_options();
@@ -495,18 +554,7 @@ module narmada_tb;
       watch();
     join_none
     play();
-
-    // drain the drive port
-    quiet = 0;
-    last_count = received_words;
-    while (received_words < expected_words && quiet < drain_cycles) begin
-      repeat (100) @(posedge clk);
-      if (received_words == last_count)
-        quiet += 100;
-      else
-        quiet = 0;
-      last_count = received_words;
-    end
+    drain(expected_words);
 
     // late words past the expected end count as errors
     repeat (quiet_cycles) @(posedge clk);

@@ -17,8 +17,8 @@ include tools/netsim.mk
 # ---------------------------------------------------------------- inputs
 # The netlist and its routed database lie side by side. The chain list of the
 # stitch step is taken where it exists, and otherwise the chains are read
-# from the wiring of the database. FINAL selects the final layout, eco for
-# release 1.1 or eco1 for ECO 1, whose runs write under build/eco1.
+# from the wiring of the database. FINAL selects the final layout, eco by
+# default, and another variant's runs write under build/<variant>.
 FINAL             ?= eco
 FINAL_OUT         ?= $(if $(filter eco,$(FINAL)),build,build/$(FINAL))
 NETLIST           ?= build/flow/results/ihp-sg13g2/narmada/$(FINAL)/6_final.v
@@ -38,11 +38,7 @@ KIT_MODELS  := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
                    sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                    sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v)
 
-# An ECO's RTL is the patched copy that its sources target makes, with the
-# released file list.
-NETSIM_RTL_COPY := $(if $(filter eco,$(FINAL)),,build/$(FINAL)/src/)
-NETSIM_RTL      := $(addprefix $(NETSIM_RTL_COPY),$(sort $(wildcard rtl/*_pkg.sv)) \
-                   $(filter-out $(wildcard rtl/*_pkg.sv),$(sort $(wildcard rtl/*.sv))))
+NETSIM_RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out $(wildcard rtl/*_pkg.sv),$(sort $(wildcard rtl/*.sv)))
 
 # ---------------------------------------------------------------- run steps
 # $(1) log, $(2) verdict line, then the simulation. Only a run that exits
