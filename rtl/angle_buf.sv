@@ -22,6 +22,7 @@ module angle_buf (
     output logic [63:0] rd_data,
 
     input  logic        bist_hold,
+    input  logic        mark,
     input  logic        tach_mute,
     output logic        resamp_idle,
 
@@ -131,12 +132,14 @@ module angle_buf (
     logic [1:0] buffer_lost;
     logic       request;
     logic       request_buffer;
+    logic       mark_muted;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_buffer   <= 1'b0;
             buffer_full    <= '0;
             buffer_lost    <= '0;
+            mark_muted     <= 1'b0;
             request        <= 1'b0;
             request_buffer <= 1'b0;
             extract_start  <= 1'b0;
@@ -146,12 +149,18 @@ module angle_buf (
             resamp_idle   <= bist_hold;
             extract_start <= 1'b0;
 
+            // A revolution that starts while the tach mute holds is dropped,
+            // also when a clear lands between its mark and its point 0.
+            if (mark) begin
+                mark_muted <= tach_mute;
+            end
+
             // revolution writes
             if (wr_en) begin
                 write_buffer <= target_buffer;
                 if (wr_rev_start) begin
                     buffer_full[target_buffer] <= 1'b0;
-                    buffer_lost[target_buffer] <= bist_hold;
+                    buffer_lost[target_buffer] <= bist_hold || mark_muted;
                 end
                 if (wr_last && write_go) begin
                     buffer_full[target_buffer] <= 1'b1;

@@ -310,6 +310,7 @@ module narmada_core #(
         .rd_addr        (ab_rd_addr),
         .rd_data        (ab_rd_data),
         .bist_hold      (bist_hold),
+        .mark           (mark),
         .tach_mute      (tach_mute),
         .resamp_idle    (resamp_idle),
         .ab0_men        (ab_men[0]),
@@ -395,9 +396,11 @@ module narmada_core #(
 
     assign units_idle = solver_idle && extract_idle && resamp_idle && synth_idle && parse_idle;
 
+    // The memory test keeps its start edge and result through a core
+    // pipeline reset, so it runs on the port reset.
     mbist u_mbist (
         .clk              (clk_grp[2]),
-        .rst_n            (rst_core_n),
+        .rst_n            (rst_port_n),
         .bist_start       (bist_start),
         .units_idle       (units_idle),
         .bist_hold        (bist_hold),
@@ -509,6 +512,7 @@ module narmada_core #(
     order_synth u_order_synth (
         .clk              (clk_grp[1]),
         .rst_n            (rst_core_n),
+        .port_rst_n       (rst_port_n),
         .frame_commit     (frame_commit),
         .mark_armed       (mark_armed),
         .frame_done       (frame_done),

@@ -7,6 +7,7 @@ module order_synth
 (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              port_rst_n,
 
     input  logic              frame_commit,
     input  logic              mark_armed,
@@ -127,6 +128,21 @@ module order_synth
         end
     end
 
+    // The parser stays out of the core pipeline reset, so a commit that it
+    // takes during that reset is held here until the memory clear ends.
+    always_ff @(posedge clk or negedge port_rst_n) begin
+        if (!port_rst_n) begin
+            held_active <= '0;
+            held_ready  <= '0;
+        end else if (bist_end) begin
+            held_active <= '0;
+            held_ready  <= '0;
+        end else begin
+            held_active <= held_active_next;
+            held_ready  <= held_ready_next;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Bank swap
     // ------------------------------------------------------------------------
@@ -158,8 +174,6 @@ module order_synth
             active            <= '0;
             ready             <= '0;
             bank              <= '0;
-            held_active       <= '0;
-            held_ready        <= '0;
             covered           <= '0;
             dirty             <= '0;
             frames_since_mark <= '0;
@@ -171,8 +185,6 @@ module order_synth
             active            <= '0;
             ready             <= '0;
             bank              <= '0;
-            held_active       <= '0;
-            held_ready        <= '0;
             covered           <= '0;
             dirty             <= '0;
             swap_owed         <= 1'b0;
@@ -180,10 +192,8 @@ module order_synth
             late_flagged      <= 1'b0;
             alarm_solve_late  <= 1'b0;
         end else begin
-            active      <= active_next;
-            ready       <= ready_next;
-            held_active <= held_active_next;
-            held_ready  <= held_ready_next;
+            active <= active_next;
+            ready  <= ready_next;
 
             // frames since the mark frame
             if (mark_frame) begin
@@ -412,7 +422,6 @@ module order_synth
             finish         <= 1'b0;
             frame_busy     <= 1'b0;
             out_toggle     <= 1'b0;
-            out_samples    <= '0;
             synth_idle     <= 1'b0;
         end else begin
             sum_valid      <= product_valid && product_last;
@@ -424,9 +433,6 @@ module order_synth
             finish         <= scaled_valid && (scaled_speaker == 4'd15);
 
             if (finish) begin
-                for (int speaker = 0; speaker < 16; speaker++) begin
-                    out_samples[speaker] <= work[speaker];
-                end
                 out_toggle <= !out_toggle;
             end
 
@@ -437,6 +443,18 @@ module order_synth
             end
 
             synth_idle <= bist_hold || (!frame_busy && !frame_commit && !clearing);
+        end
+    end
+
+    // The drive port reads a sample set while it sends it, so the set is
+    // kept through a core pipeline reset.
+    always_ff @(posedge clk or negedge port_rst_n) begin
+        if (!port_rst_n) begin
+            out_samples <= '0;
+        end else if (finish) begin
+            for (int speaker = 0; speaker < 16; speaker++) begin
+                out_samples[speaker] <= work[speaker];
+            end
         end
     end
 
