@@ -13,8 +13,7 @@ sample port clocked by the board (``smp_clk``), and speaker words leave on a
 drive port with its own forwarded clock (``drv_clk``). The same port pins
 carry the eight scan chains in test mode. Packet formats and registers are
 given in the interface description (*Narmada-ANC interface*), and behaviour in
-the specification (*Narmada-ANC order-cancellation controller*). Every
-measured figure is collected in section 7, with the run that produced it.
+the specification (*Narmada-ANC order-cancellation controller*).
 
 These notes describe release 1.2, which is ECO 1 made on the release 1.1
 layout in the metal layers alone. Pads, pin order, package and the timing
@@ -189,6 +188,9 @@ Clock          Dir    Functional and BIST         Shift and capture
 
 ``smp_clk`` is asynchronous to ``clk``. Its words reach the core through an
 asynchronous FIFO, so the board needs no phase relation between the two.
+``smp_clk`` may stop or slow down at any time. A packet is taken only at the
+second rising edge of ``smp_clk`` after its last word, so the board keeps the
+clock running for two cycles after a packet that must be taken.
 
 ``drv_clk`` is divided from ``clk`` with a 50 % duty cycle, high for two
 core periods and low for two (17.39 ns each at 115 MHz, 20 ns in the test modes). Its rising edge
@@ -275,9 +277,11 @@ March C- through its BIST port. A run takes about 5,200 core cycles (about
 ========================  ==============================================================
 Pin or behaviour          During and after a run
 ========================  ==============================================================
-``bist_done``             rises when the run ends, held until the next run or reset
+``bist_done``             rises when the run ends and holds through the soft resets
+                          until the next run or ``rst_n``, though the pin is low while
+                          the drive domain is in reset
 ``bist_fail``             high if any macro read back a wrong word, valid when
-                          ``bist_done`` rises, held until the next run or reset
+                          ``bist_done`` rises, and held as ``bist_done`` is
 status packet, word 0     bit 4 shows the run in progress, bits 2 and 3 the pins above
 sample port               every packet is dropped during the run
 drive port                no frame is sent during the run
@@ -296,7 +300,7 @@ flops are split into four stagger groups, and chains ``2g`` and ``2g+1``
 belong to group *g*. Group 3 holds more flops than two chains, so every chain
 begins with a segment of group 3 flops and ends in its own group. A chain only
 passes from a later-shifting group into an earlier one. The chain lengths are
-given in section 7.
+given in the specification, section 9.4.
 
 6.2 Shift timing
 ----------------
@@ -337,52 +341,9 @@ scan output, held after its next group edge  0 ns
 The tester holds ``smp_data[15:8]`` and ``smp_valid`` steady in the test
 modes, and masks every other output. ``smp_clk`` is not used.
 
-7 Measured figures
-==================
+7 Measured figures and open items
+=================================
 
-The figures below are those of the final layout, routed, filled and sealed,
-from run r13 (``make signoff`` from an emptied build folder at commit
-f8f1c29).
-
-==================================================  ===============================================================  =====
-Figure                                              Value                                                            Run
-==================================================  ===============================================================  =====
-setup slack, worst of every mode and corner         +0.109 ns                                                        r13
-hold slack, worst of every mode and corner          +0.085 ns                                                        r13
-scan chains                                         8 chains of 2,131 or 2,132 flops                                 r13
-shift rounds for one load of the longest chain      2,132 (85.3 us at 40 ns)                                         r13
-power, functional workload, typical corner          92.7 mW without the I/O cells' own, 96.1 mW with them            r13
-power, scan shift with random fill, typical corner  78.2 mW, including 9.11 mW in the I/O cells                      r13
-static IR drop, functional workload                 VDD 4.04 mV, VSS 3.58 mV                                         r13
-static IR drop, scan shift with random fill         VDD 2.90 mV, VSS 2.38 mV                                         r13
-memory BIST on the netlist                          clean run passes, a stuck bit in each of the 12 macros is found  r13
-outputs after reset on the netlist                  none unknown                                                     r13
-==================================================  ===============================================================  =====
-
-The IR drop limit is 19.2 mV at each load, and the maps and worst locations
-are given in the IR results (*Narmada-ANC static IR drop results*). The
-netlist simulations are zero-delay; their run record gives what each drove
-and checked.
-
-8 Items not signed off
-======================
-
-Run r13 ended in SIGNOFF OPEN. The two items below are open, and neither
-changes what a board or a tester sees.
-
-=======================  ===========================================  ==========================================
-Item                     Figure (run r13)                             Cause and state
-=======================  ===========================================  ==========================================
-routing top layer        46 nets above Metal5                         The check counts the bond pads' own pin
-                                                                      shapes on TopMetal2 and their joins to
-                                                                      the I/O cells as signal wiring. The
-                                                                      project's own check finds no other signal
-                                                                      shape above Metal5.
-global-route overflow    3 tracks on 3 gcell edges                    An estimate against the adjusted capacity
-                                                                      in the east flank channel, with free
-                                                                      tracks. Detailed routing left no marker.
-=======================  ===========================================  ==========================================
-
-DRC and LVS of the final GDS are clean in run r13. The kit's extra DRC rules
-ran complete on the layout before the last ECO (run r12) with no marker, and
-are left out of routine runs.
+The targets, with the figures measured on the latest layout and the run that
+produced each, are tabulated in the README (*Narmada-ANC*, section 1). The
+items not yet signed off are listed there in section 6.

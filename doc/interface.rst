@@ -43,7 +43,9 @@ delay. Outputs change after the rising edge of ``drv_clk`` and are valid
 14 ns before the next one, so receivers sample on the rising edge. ``drv_clk``
 is made by a register on the core clock and is high for two core cycles and
 low for two. It is held low while ``rst_n`` is low, and its first rising edge
-comes within eight core cycles after ``rst_n`` rises.
+comes within eight core cycles after ``rst_n`` rises. ``sts_lock``,
+``sts_alarm``, ``bist_done`` and ``bist_fail`` are low while ``rst_n`` is low
+and while the drive domain is in reset.
 
 The drive clock and the output timing at the pins are given below, with the
 board's 2 pF load on every output. The output times count from the rising
@@ -102,7 +104,8 @@ Bits   Field    Meaning
 =====  =======  =====================================================
 15:12  type     1 SAMPLES, 2 MATRIX, 3 FACTOR, 4 REGISTER, 5 COMMIT
 11:9   order    order for MATRIX and FACTOR, else ignored
-8:0    base     first memory word or register address
+8:0    base     first memory word or register address, ignored in SAMPLES
+                and COMMIT
 =====  =======  =====================================================
 
 2.2 Payloads
@@ -117,7 +120,7 @@ SAMPLES   32 words, channels 0 to 31, each a 16-bit sample
 MATRIX    4n words; each group of four is one 64-bit word of ``u_tm``
 FACTOR    4n words; each group of four is one 64-bit word of ``u_ch``
 REGISTER  one 16-bit value for each register from ``base`` upward
-COMMIT    one word; bit *k* commits order *k*
+COMMIT    one word; bit *k* commits order *k*, bits 15:8 are ignored
 ========  ======================================================================
 
 The memory layout of matrix and factor words is given in the specification,
@@ -134,7 +137,7 @@ Addr      Name          Reset     Bits
 ========  ============  ========  ===========================================================
 0         ``CTRL``      0x0000    0 ``adapt``, 1 ``output``, 2 ``clear`` (self-clearing),
                                   3 ``rst_smp``, 4 ``rst_core``, 5 ``rst_drv`` (self-clearing)
-1 to 8    ``HARM[k]``   k + 1     6:0 harmonic number of order k - 1
+1 to 8    ``HARM[k]``   k + 1     6:0 harmonic number of order k, at address k + 1
 9         ``MU``        0x0000    15:0 step size, unsigned, 16 fraction bits
 10        ``LEAK``      0x0000    4:0 leakage shift, 0 disables leakage
 11        ``AVG``       0x0000    2:0 averaging shift
@@ -160,7 +163,12 @@ status bit of its own.
 
 Each frame commit of the sample port produces one sample frame and one status
 packet on the drive port, in that order, each followed by at least one idle
-cycle.
+cycle. A frame whose synthesis is cut by a reset of the core pipeline, and
+every frame committed while that reset lasts, produce no drive frame, and
+neither does a frame committed in the first cycles of a BIST hold
+(specification, section 7.1). A frame already handed to ``drv_tx`` is sent
+whole unless a reset of the drive domain cuts it, and no frame is sent while
+that reset lasts.
 
 ==============  ==========================================================
 Word            Content
@@ -171,7 +179,8 @@ status header   ``0x2`` in 15:12, the same sequence number in 11:0
 status          8 words, below
 ==============  ==========================================================
 
-The sequence number counts output frames since the drive domain's last reset.
+The sequence number counts the frames sent since the drive domain's last
+reset, and the first frame after that reset carries 0.
 
 4.2 Status packet
 -----------------

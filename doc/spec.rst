@@ -251,9 +251,10 @@ by more than ``N_prev/8``
   range. Lock needs the revolution just ended and the one before it to be
   valid, so it is first set at the fourth mark after reset.
 * ``N_prev`` is always the last counted length, even when it was out of range.
-  A stopped tach counts as a revolution of 1,024 frames: ``rev_len`` shows 0,
-  the mark that ends the stop raises the ``tach`` alarm again, and the next
-  revolution is compared with 1,024.
+  A stopped tach counts as a revolution of 1,024 frames. The mark that ends
+  the stop raises the ``tach`` alarm again, ``rev_len`` shows 0 from that mark
+  (and the last length until then), and the next revolution is compared with
+  1,024.
 * The 1,024-frame rule applies only after the first mark since reset. The
   revolution count in the status packet counts every mark after the first.
 
@@ -273,7 +274,9 @@ with ``128 n`` and adds ``N_prev``. Points are placed with the ``N_prev`` of
 the revolution before the one being placed, and no point past 127 is emitted.
 If the next mark arrives before point 127, the revolution is short: its buffer
 is not extracted and the ``short_rev`` alarm is set, also when lock is lost at
-the same mark. While the tracker is not locked no point is emitted.
+the same mark. Only a revolution placed while locked can be short, so the
+marks before the first lock raise no ``short_rev``. While the tracker is not
+locked no point is emitted.
 
 A mark frame is also frame ``N`` of the revolution that it ends. It first
 emits that revolution's remaining points (``128 (N - 1) < m N_prev <= 128 N``)
@@ -421,11 +424,12 @@ made at that mark, before the new solve starts.
 
 In detail, the swap is made at the first frame that is not a mark frame and
 lies at least ``max(SWAP, 1)`` frames after the mark, once the solve is done.
-``solve_late`` is raised once, at the first such frame where the solve is not
-done. A MATRIX or FACTOR write counts as a rewrite if it comes between the
-mark frame's commit and the swap. A commit that is held during the memory
-clear is undone for ``ready[k]`` (not for ``active[k]``) by a later write to
-order *k*.
+``SWAP`` is not sampled at the mark, as ``MU`` and ``LEAK`` are, but read at
+every frame commit. ``solve_late`` is raised once, at the first such frame
+where the solve is not done. A MATRIX or FACTOR write counts as a rewrite if
+it comes between the mark frame's commit and the swap. A commit that is held
+during the memory clear is undone for ``ready[k]`` (not for ``active[k]``) by
+a later write to order *k*.
 
 After reset and after every BIST run, ``u_err`` and ``u_amp`` are written
 with zeros (256 writes each), ``bank[k]`` is cleared, and no commit takes
@@ -514,18 +518,19 @@ frame that the reset cuts is not resumed.
 8 Memory BIST
 =============
 
-A rising edge on ``bist_start`` (synchronized) starts a run. The controller
-asserts a hold request; every unit stops issuing memory accesses and reports
-idle, a solve in progress is abandoned without a bank swap, and the
-extraction in progress is abandoned. Once all units are idle, the functional
-enables stay low for one cycle, ``A_BIST_EN`` rises, and each macro runs
-March C- (``up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0``) with
-solid backgrounds of all zeros and all ones through its BIST port. ``A_MEN``
-is low for one cycle before and after each change of ``A_BIST_EN``. A run
-takes about 5,200 cycles. ``bist_fail`` is set by any mismatch on any macro,
+A rising edge on ``bist_start`` (synchronized) starts a run, and a rising edge
+during a run is ignored. The controller asserts a hold request; every unit
+stops issuing memory accesses and reports idle, a solve in progress is
+abandoned without a bank swap, and the extraction in progress is abandoned.
+Once all units are idle, the functional enables stay low for one cycle,
+``A_BIST_EN`` rises, and each macro runs March C-
+(``up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0``) with solid
+backgrounds of all zeros and all ones through its BIST port. ``A_MEN`` is low
+for one cycle before and after each change of ``A_BIST_EN``. A run takes
+about 5,200 cycles. ``bist_fail`` is set by any mismatch on any macro,
 ``bist_done`` rises when the run ends, and both hold until the next run or
-reset. After the run the core clears ``u_err`` and ``u_amp`` and unloads
-every order, and the drive port resumes.
+``rst_n``. The soft resets leave them. After the run the core clears
+``u_err`` and ``u_amp`` and unloads every order, and the drive port resumes.
 
 9 Clocks, modes and test
 ========================
@@ -636,7 +641,8 @@ Reset                Clears                                            Length
 sample domain        ``smp_rx``, the FIFO on both sides, the           32 core cycles
 (``CTRL.rst_smp``)   parser's burst state; a cut burst is dropped
 core pipeline        ``angle_track`` to ``order_synth``, flags,        32 core cycles
-(``CTRL.rst_core``)  banks; ``u_err`` and ``u_amp`` cleared again
+(``CTRL.rst_core``)  banks; ``u_err`` and ``u_amp`` cleared again;
+                     status words 2, 3, 4 and 7 return to 0
 drive domain         ``drv_tx`` framing; a cut frame is not resumed    32 core cycles (8
 (``CTRL.rst_drv``)                                                     drive cycles)
 ===================  ================================================  =====================
