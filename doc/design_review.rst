@@ -240,8 +240,8 @@ their rows give the case that each guards against.
      - major
      - The alarm sets both lost flags of the angle buffers while it is
        present, as a BIST hold does, so each of these revolutions is dropped
-       at its extraction request (specification, section 5). The one gap
-       left is E1-7.
+       at its extraction request (specification, section 5). E1-7 gives the
+       case of a muted mark frame.
      - Bench case ``tach_mute`` (a mute over three locked revolutions with
        ``AVG`` at 2, a clear, and the amplitudes against the model).
    * - E1-2
@@ -276,7 +276,7 @@ their rows give the case that each guards against.
        that the mute survives ``CTRL.rst_core``.
      - minor
      - The review came before the specification was edited. Both documents
-       now describe release 1.2.
+       now state the rules of the mute.
      - This table.
    * - E1-5
      - The plan put the solve-start multiplexer in spare group 56, about
@@ -303,13 +303,11 @@ their rows give the case that each guards against.
        that revolution be extracted, although the plan dropped every
        revolution that saw the alarm.
      - minor
-     - No change, since no existing register holds the mute at the mark
-       and a new one needs a clock net. The specification states the rule
-       as built (section 5) and the host spacing that avoids the window
-       (section 11.3).
+     - A register holds the mute at the mark until point 0 is written
+       (specification, section 5). It needs a clock net, so it came with
+       the new layout of release 1.3.
      - Bench case ``tach_clear_mark`` (a clear one idle port cycle behind a
-       muted mark frame), which fails against the rule of the change and is
-       an open item of the sign-off (README, section 6).
+       muted mark frame), which passes from release 1.3.
    * - E1-8
      - The plan's argument that taking the alarm at the frame commit gives
        the same samples as taking it with the lock state overstated the

@@ -15,11 +15,10 @@ carry the eight scan chains in test mode. Packet formats and registers are
 given in the interface description (*Narmada-ANC interface*), and behaviour in
 the specification (*Narmada-ANC order-cancellation controller*).
 
-These notes describe release 1.2, which is ECO 1 made on the release 1.1
-layout in the metal layers alone. Pads, pin order, package and the timing
-required at the pins are those of release 1.1, and the part differs only in
-the tach mute of section 2.2. Parts of releases 1.0 and 1.1 have no mute
-(specification, section 11.4).
+These notes describe release 1.3, which is laid out anew from the RTL. Pads,
+pin order, package and the timing required at the pins are those of releases
+1.1 and 1.2. The part has the tach mute of section 2.2, which parts of
+releases 1.0 and 1.1 lack (specification, section 11.4).
 
 1 Pads and supplies
 ===================
@@ -121,9 +120,10 @@ drive domain                 drive port framing                              32 
 The soft resets stretch themselves to their length, so a single register
 write is enough. While ``rst_n`` is low, ``drv_clk`` is held low and
 ``drv_valid`` is low. The first rising edge of ``drv_clk`` comes within eight
-core cycles after ``rst_n`` rises. After every reset the core clears its
-error and amplitude memories, and no COMMIT packet takes effect until that
-clear has ended.
+core cycles after ``rst_n`` rises. After ``rst_n`` and after every reset of
+the core pipeline the core clears its error and amplitude memories. A COMMIT packet that arrives while the core
+pipeline is in reset (``CTRL.rst_core``) or during that clear is held, and it
+takes effect when the clear ends.
 
 2.2 Clearing the alarms after a reset
 -------------------------------------
@@ -137,7 +137,8 @@ after a reset can look out of range or unsteady to the tracker, so a
 after the ``rst_n`` pin reset and after every write of ``CTRL.rst_core``:
 
 1. Load the orders as needed, commit them, and write ``CTRL`` with
-   ``adapt`` and ``output`` set.
+   ``adapt`` and ``output`` set. After ``CTRL.rst_core`` these packets can
+   follow the reset at once, because the commit is held (section 2.1).
 2. Wait until lock is reported, by ``sts_lock`` or bit 0 of status word 0.
 3. Write ``CTRL`` again with ``clear``, ``adapt`` and ``output`` set.
 
@@ -150,10 +151,7 @@ reads them from the status packets first.
 A clear can remove a ``tach`` alarm before any status packet has shown it
 (specification, section 11.3). Lock falls only with a ``tach`` alarm or a
 reset of the core, so the host treats a fall of lock with no ``tach`` alarm
-reported, outside its own resets, as a ``tach`` alarm. A host that wants no
-revolution extracted whose mark frame was muted leaves the spacing given in
-the same section between a SAMPLES packet and a REGISTER packet that
-carries ``clear``.
+reported, outside its own resets, as a ``tach`` alarm.
 
 2.3 Spin-up and tach alarms
 ---------------------------
@@ -263,7 +261,9 @@ periods between shift rounds, it gives exactly one capture pulse.
 
 ``tach`` and ``bist_start`` pass a two-flop synchronizer on the core clock.
 Each high and each low level must last at least two core periods (17.4 ns)
-to be seen.
+to be seen. The ``bist_start`` synchronizer and the memory BIST controller
+are reset by ``rst_n`` alone, so an edge is seen also while a soft reset
+lasts.
 
 5 Memory BIST
 =============
@@ -272,7 +272,9 @@ A rising edge on ``bist_start`` in the functional mode starts a run. The
 controller first waits until every unit is idle, so a solve in progress is
 abandoned without a bank swap. Each of the twelve SRAM macros then runs
 March C- through its BIST port. A run takes about 5,200 core cycles (about
-45 us at 115 MHz).
+45 us at 115 MHz). An edge during a run is ignored. A run started during a
+reset of the core pipeline begins once the units are idle after that reset,
+and a write of ``CTRL.rst_core`` during a run does not stop it.
 
 ========================  ==============================================================
 Pin or behaviour          During and after a run

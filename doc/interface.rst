@@ -2,7 +2,7 @@
 Narmada-ANC interface
 =====================
 
-This document gives what is seen at the pins of Narmada-ANC, release 1.2:
+This document gives what is seen at the pins of Narmada-ANC, release 1.3:
 the pads and their order, the packet formats of both ports, the
 configuration registers, the status packet and the outcome wherever two
 requests meet on one address or resource. Behaviour and number formats are
@@ -227,7 +227,8 @@ Resource                Requests                           Outcome
                                                            between mark and swap
 ``ready[k]``            COMMIT and MATRIX/FACTOR write     in packet order; the later one wins
                         in the same stream
-``active``, ``ready``   COMMIT during the memory clear     the commit is held until the clear ends
+``active``, ``ready``   COMMIT during a core pipeline      the commit is held until the clear ends
+                        reset or the clear after it
 all macros              memory BIST, any functional use    BIST waits until every unit is idle;
                                                            packets during BIST are dropped
 ``CTRL``                soft reset bit, ``adapt``,         all fields of the word take effect
@@ -247,9 +248,9 @@ alarms                  alarm raised and ``clear`` in the  the alarm stays set, 
                                                            commit and the end of its point
                                                            placement; output samples return at
                                                            the first frame committed after it
-lost flags              ``clear`` and the write of point   a revolution whose point 0 is written
-                        0 of a revolution                  after the clear can be extracted, also
-                                                           when its mark frame was muted
+lost flags              ``clear`` and the write of point   a revolution whose mark frame was muted
+                        0 of a revolution                  is not extracted, also when the clear
+                                                           comes before its point 0 is written
                                                            (specification, section 5)
 solver                  ``tach`` alarm and a running       the solve runs on and makes its bank
                         solve                              swap, which the output plays after the

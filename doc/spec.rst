@@ -9,12 +9,14 @@ to shaft angle, reduces each revolution to complex coefficients at eight shaft
 orders, solves for the speaker amplitudes that cancel them, and drives sixteen
 speakers on a drive port. The core runs at 115 MHz.
 
-This specification describes release 1.2 and is the reference for the RTL,
+This specification describes release 1.3 and is the reference for the RTL,
 the reference model, the testbench and the layout. Ports, registers and
 packet formats are tabulated in the interface description (*Narmada-ANC
 interface*). This document gives the behaviour, the number formats and the
-derived sizes. Release 1.2 differs from earlier releases only in the tach
-mute (section 11.2), and section 11.4 gives how releases 1.0 and 1.1 behave.
+derived sizes. Release 1.3 is laid out anew from the RTL and has the function
+of release 1.2 (the tach mute, section 11.2) with the rules given here for a
+reset of the core pipeline (section 10) and for a muted mark frame
+(section 5). Section 11.4 gives how releases 1.0 and 1.1 behave.
 
 .. contents::
    :depth: 2
@@ -217,10 +219,11 @@ COMMIT with bit k set                    set                 set
 =======================================  ==================  =================
 
 A commit takes effect only once the clearing of ``u_err`` and ``u_amp``
-(section 6.4) has finished; one that arrives earlier is held until then. An
-order that is rewritten therefore keeps playing its present amplitudes and
-stops adapting until the host commits the new set, so a solve never mixes an
-old factor with a new matrix.
+(section 6.4) has finished. One that arrives earlier, also while a reset of
+the core pipeline lasts, is held until then. An order that is rewritten
+therefore keeps playing its present amplitudes and stops adapting until the
+host commits the new set, so a solve never mixes an old factor with a new
+matrix.
 
 4 Angle tracking and resampling
 ===============================
@@ -282,9 +285,9 @@ A mark frame is also frame ``N`` of the revolution that it ends. It first
 emits that revolution's remaining points (``128 (N - 1) < m N_prev <= 128 N``)
 and then point 0 of the new revolution with ``phi = 128``, so a frame can carry
 up to three points. A revolution is extracted only if it was placed while
-locked, ends with a valid ``N``, has all 128 points, and saw no BIST hold and
-no ``tach`` alarm from the write of its point 0 to its extraction request
-(section 5).
+locked, ends with a valid ``N``, has all 128 points, had no ``tach`` alarm at
+its mark frame, and saw no BIST hold and no ``tach`` alarm from the write of
+its point 0 to its extraction request (section 5).
 
 4.3 Interpolation
 -----------------
@@ -331,26 +334,19 @@ has read order *k* in the same revolution, or when no solve runs. Every solve
 therefore uses the averages through the extraction of the revolution before
 last.
 
-Each angle buffer has a lost flag. The flag is written with the BIST hold
-state when point 0 of a revolution is written into the buffer, and both flags
-are set in every cycle in which a BIST hold is requested or the ``tach``
-alarm is set. An extraction request is dropped, without an extraction, when
-the flag of its buffer is set, and the flag is checked before the buffer's
-full flag. A revolution is therefore not extracted when a BIST hold or the
-``tach`` alarm was present at any time between the write of its point 0 and
-its extraction request. Under the tach mute this drops every revolution that
-ends at the alarm's mark, runs while the alarm is set, or starts under the
-mute and ends after the clear. ``u_err`` keeps its averages through the mute.
-
-A revolution whose mark frame was committed under the mute is still
-extracted when the clear reaches the alarm register before the revolution's
-point 0 is written. Point 0 is written after the mark frame's remaining
-points of the old revolution have been interpolated, at 8 cycles each, so
-about 15 cycles after the commit with one old point and about 23 with two.
-The mark frame carries an old point at every steady ``N`` below 128 and at
-some longer ones. A clear sent directly after the mark frame's SAMPLES
-packet can reach the register before that write (section 7.1), and the
-revolution is then extracted. Section 11.3 gives the spacing that avoids it.
+Each angle buffer has a lost flag. A register takes the ``tach`` alarm at
+each mark frame's commit and holds it until the new revolution's point 0 is
+written. The flag is then written with the BIST hold state or that held
+alarm, and both flags are set in every cycle in which a BIST hold is
+requested or the ``tach`` alarm is set. An extraction request is dropped,
+without an extraction, when the flag of its buffer is set, and the flag is
+checked before the buffer's full flag. A revolution is therefore not
+extracted when its mark frame was muted, or when a BIST hold or the ``tach``
+alarm was present at any time between the write of its point 0 and its
+extraction request. Under the tach mute this drops every revolution that ends
+at the alarm's mark, runs while the alarm is set, or starts under the mute
+and ends after the clear, also when the clear reaches the alarm register
+before its point 0 is written. ``u_err`` keeps its averages through the mute.
 
 6 Solver
 ========
@@ -470,8 +466,12 @@ Longest solve (cycles)           4,270   3,974   3,796   3,645   3,517   3,491
 The 4,000-cycle limit therefore holds when frames are at least 176 cycles
 apart during a solve, which leaves the 190 cycles of configuration stalls.
 At the nominal 8 kHz (14,375 cycles a frame) at most one pass overlaps a
-solve. At the port's full frame rate the solve can reach 4,270 cycles, and
-the swap then waits for it (``solve_late``).
+solve. At the port's full frame rate (one frame in 34 ``smp_clk`` cycles,
+156.4 core cycles) the solve misses the requirement's 4,000 cycles, which has
+no condition on the frame rate, because each synthesizer pass holds the
+``u_amp`` port for 128 of the 156 cycles of a frame and leaves too few for
+the update's 256 accesses. The solve can then reach 4,270 cycles, and the
+swap waits for it (``solve_late``).
 
 7 Synthesis and drive port
 ==========================
@@ -493,8 +493,10 @@ set. ``HARM``, ``GAIN``, ``CTRL.output``, the ``tach`` alarm and ``active``
 are sampled at each frame commit. ``p`` and the lock state are sampled when
 the frame's point placement ends, and the banks after that commit's swap. A
 frame committed in the first cycles of a BIST hold gets zero samples, which
-the drive port does not send. The synthesizer's ``u_amp`` reads take priority
-over the solver's.
+the drive port does not send. A reset of the core pipeline cuts the
+synthesis of the frame in progress, and frames committed while it lasts are
+not synthesized. The synthesizer's ``u_amp`` reads take priority over the
+solver's.
 
 The samples at the pins are the same as if the ``tach`` alarm were sampled
 with the lock state, because the alarm cannot change between a frame commit
@@ -513,24 +515,31 @@ For every output sample set, ``drv_tx`` sends a sample frame (a header and 16
 words) and then a status packet (a header and 8 words), each followed by at
 least one idle cycle. The formats are in the interface description. No frame
 is sent while the memory BIST runs or while the drive domain is in reset; a
-frame that the reset cuts is not resumed.
+frame that the reset cuts is not resumed. The sample set handed to ``drv_tx``
+is kept through a reset of the core pipeline, so a frame in flight is sent
+whole.
 
 8 Memory BIST
 =============
 
-A rising edge on ``bist_start`` (synchronized) starts a run, and a rising edge
-during a run is ignored. The controller asserts a hold request; every unit
-stops issuing memory accesses and reports idle, a solve in progress is
-abandoned without a bank swap, and the extraction in progress is abandoned.
-Once all units are idle, the functional enables stay low for one cycle,
-``A_BIST_EN`` rises, and each macro runs March C-
-(``up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0``) with solid
-backgrounds of all zeros and all ones through its BIST port. ``A_MEN`` is low
-for one cycle before and after each change of ``A_BIST_EN``. A run takes
-about 5,200 cycles. ``bist_fail`` is set by any mismatch on any macro,
+A rising edge on ``bist_start`` (synchronized) starts a run. The controller
+asserts a hold request; every unit stops issuing memory accesses and reports
+idle, a solve in progress is abandoned without a bank swap, and the
+extraction in progress is abandoned. Once all units are idle, the functional
+enables stay low for one cycle, ``A_BIST_EN`` rises, and each macro runs
+March C- (``up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0``) with
+solid backgrounds of all zeros and all ones through its BIST port. ``A_MEN``
+is low for one cycle before and after each change of ``A_BIST_EN``. A run
+takes about 5,200 cycles. ``bist_fail`` is set by any mismatch on any macro,
 ``bist_done`` rises when the run ends, and both hold until the next run or
-``rst_n``. The soft resets leave them. After the run the core clears
-``u_err`` and ``u_amp`` and unloads every order, and the drive port resumes.
+``rst_n``. After the run the core clears ``u_err`` and ``u_amp`` and unloads
+every order, and the drive port resumes.
+
+A rising edge during a run is ignored. The controller and its synchronizer
+are reset by ``rst_n`` alone. An edge during a reset of the core pipeline
+starts a run once the units are idle after that reset, a ``CTRL.rst_core``
+during a run does not stop it, and ``bist_done`` and ``bist_fail`` hold
+through every soft reset.
 
 9 Clocks, modes and test
 ========================
@@ -642,18 +651,24 @@ sample domain        ``smp_rx``, the FIFO on both sides, the           32 core c
 (``CTRL.rst_smp``)   parser's burst state; a cut burst is dropped
 core pipeline        ``angle_track`` to ``order_synth``, flags,        32 core cycles
 (``CTRL.rst_core``)  banks; ``u_err`` and ``u_amp`` cleared again;
-                     status words 2, 3, 4 and 7 return to 0
+                     status words 2, 3, 4 and 7 return to 0;
+                     ``mbist`` is not reset
 drive domain         ``drv_tx`` framing; a cut frame is not resumed    32 core cycles (8
 (``CTRL.rst_drv``)                                                     drive cycles)
 ===================  ================================================  =====================
 
-``cfg_regs`` and the parser keep their state through the soft resets. The
-alarms are reset by ``rst_n`` alone, so ``CTRL.rst_core``, ``CTRL.rst_smp``
-and ``CTRL.rst_drv`` leave a ``tach`` alarm, and with it the tach mute, set.
-After a reset of the core pipeline the tracker starts again without lock and
-can raise a start-up ``tach`` alarm (section 11.3). No port accepts a
-transfer while the logic behind it is in reset: the sample port drops every
-word, and the drive port holds ``drv_valid`` low.
+``cfg_regs``, the parser and ``mbist`` lie outside the core pipeline reset.
+A COMMIT that the parser takes while that reset lasts, or during the memory
+clear after it, is held and takes effect when the clear of ``u_err`` and
+``u_amp`` ends (section 3.4), and a BIST run and its result are kept
+(section 8). The sample set handed to ``drv_tx`` is kept as well, and a
+frame in flight is sent whole (section 7.2). The alarms are reset by
+``rst_n`` alone, so ``CTRL.rst_core``, ``CTRL.rst_smp`` and ``CTRL.rst_drv``
+leave a ``tach`` alarm, and with it the tach mute, set. After a reset of the
+core pipeline the tracker starts again without lock and can raise a start-up
+``tach`` alarm (section 11.3). No port accepts a transfer while the logic
+behind it is in reset: the sample port drops every word, and the drive port
+holds ``drv_valid`` low.
 
 11 Errors and alarms
 ====================
@@ -698,8 +713,8 @@ Rule             Alarm sampled                                              Sect
 ===============  =========================================================  =======
 output samples   at each frame commit, with ``CTRL.output``                 7.1
 solve start      at the mark frame, with lock and ``CTRL.adapt``            6.1
-extraction       in every cycle from the write of the revolution's point 0  5
-                 to its extraction request
+extraction       at the mark frame, and in every cycle from the write of    5
+                 point 0 to its extraction request
 ===============  =========================================================  =======
 
 A solve that is running when the alarm is raised runs on, because only a
@@ -710,8 +725,8 @@ The host sees it as bit 3 of status word 5. A BIST run during the mute has
 its usual effect, and the mute holds through it and through every soft reset
 (section 10).
 
-The cycle figures given for the mute in sections 5, 7.1 and 11.3 are those
-of the review of ECO 1 (*Narmada-ANC design review*, section 4), from its
+The cycle figures given for the mute in sections 7.1 and 11.3 are those of
+the review of ECO 1 (*Narmada-ANC design review*, section 4), from its
 reading of the RTL and a short simulation of the tracker, resampler and
 angle buffers.
 
@@ -759,15 +774,6 @@ its own resets, as a ``tach`` alarm. Note that clearing ``CTRL.output`` from
 the host does not stand in for the mute, because revolutions are still
 extracted.
 
-**Clear after a muted mark frame.** A host that wants no revolution
-extracted whose mark frame was muted (section 5) leaves at least five idle
-port cycles, four more than the minimum, between a SAMPLES packet and a
-REGISTER packet that carries ``CTRL.clear``. The clear then reaches the
-register more than 28 cycles after the commit. The spacing is optional,
-because output samples reach the speakers only after their frame has been
-committed, so the first revolution extracted after any clear holds at least
-one frame measured with the drive at zero in any case.
-
 11.4 Releases 1.0 and 1.1
 -------------------------
 
@@ -778,7 +784,7 @@ started as soon as the tracker had locked again, while the alarm was still
 set. The table compares the rules.
 
 =====================  ========================================  ====================================
-Rule                   Releases 1.0 and 1.1                      Release 1.2
+Rule                   Releases 1.0 and 1.1                      Release 1.2 and later
 =====================  ========================================  ====================================
 output samples zero    while not locked or ``CTRL.output``       also while the ``tach`` alarm is set
                        is clear
@@ -790,8 +796,7 @@ after a ``tach``       drive plays once lock returns             drive stays at 
 alarm                                                            ``CTRL.clear``
 =====================  ========================================  ====================================
 
-Release 1.2 is ECO 1, made on the release 1.1 layout in the metal layers
-alone. The clears of section 11.3 do no harm on the earlier releases.
+The clears of section 11.3 do no harm on the earlier releases.
 
 12 Derived sizes and budgets
 ============================
@@ -808,9 +813,10 @@ of 0.0708).
 The first estimate of the logic was about 32,000 cells (1.27 mm2 with 20 % for
 the clock tree and repair). The first synthesis at the planned two lanes
 measured 98,576 cells and 1.61 mm2 (run r01), and the planned size is
-corrected to about 98,000 cells. The ceiling of the specification's cell
-limit is twice that, 196,000, because synthesis settings alone move the count
-by about half. The table below gives the split of r01 by unit, each unit
+corrected to about 98,000 cells. The sign-off check reads its cell figure as
+this planned size, 98,000 cells, and allows the synthesized netlist 1.5
+times that, 147,000 logic cells, because synthesis settings alone move the
+count by about half. The table below gives the split of r01 by unit, each unit
 synthesized alone.
 
 =====================================  ==============  ===========
