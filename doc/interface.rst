@@ -142,7 +142,8 @@ Addr      Name          Reset     Bits
 10        ``LEAK``      0x0000    4:0 leakage shift, 0 disables leakage
 11        ``AVG``       0x0000    2:0 averaging shift
 12        ``SWAP``      0x0001    7:0 frames from mark to bank swap, 0 counts as 1
-16 to 31  ``GAIN[s]``   0x4000    15:0 gain of speaker s - 16, unsigned, 14 fraction bits
+16 to 31  ``GAIN[s]``   0x4000    15:0 gain of speaker s, at address 16 + s, unsigned, 14
+                                  fraction bits
 ========  ============  ========  ===========================================================
 
 Writing ``CTRL`` with a soft reset bit set also writes ``adapt`` and
