@@ -118,7 +118,12 @@ set limit_margin $::env(ECO_LIMIT_MARGIN)
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin -verbose
 
 # ---------------------------------------------------------------- timing repair
-# Pins are not swapped, so that the logic of every cell stays as routed.
+# Pins are not swapped, so that the logic of every cell stays as routed. The
+# layout tool's own repair settings come from the file that ECO_TOOL_TCL
+# names.
+if {[info exists ::env(ECO_TOOL_TCL)]} {
+    source $::env(ECO_TOOL_TCL)
+}
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 if {$setup_before < $setup_margin} {
