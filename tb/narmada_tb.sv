@@ -457,6 +457,11 @@ module narmada_tb;
       if (next_case < case_first.size() && index == case_first[next_case]) begin
         drain(case_words[next_case]);
         repeat (quiet_cycles) @(posedge clk);
+
+        // The reset that opens the next case falls between clock edges.
+        // Falling in the time step of a rising edge of clk, it would race
+        // a rise of drv_clk on that edge.
+        @(negedge clk);
         next_case++;
       end
       word = stimulus[index];
