@@ -61,10 +61,10 @@
   "plusargs": [
    "+test=smoke+tach_mute",
    "+test=workload",
-   "+test=config_in_solve",
-   "+test=bist_mid_solve",
+   "+test=config_in_solve+core_reset_frame",
+   "+test=bist_mid_solve+core_reset_bist",
    "+test=extract_ahead+tach_clear_mark",
-   "+test=reset_domains",
+   "+test=reset_domains+core_reset_commit",
    "+test=reset_pin",
    "+test=tach_range",
    "+test=errors+tach_clear",

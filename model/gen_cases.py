@@ -1420,6 +1420,114 @@ def run_tach_clear_mark():
     ]
 
 
+def run_core_reset_commit():
+    stimulus = Stimulus('core_reset_commit', 117)
+    rng = stimulus.rng
+    harmonics = [1, 2, 3, 5, 4, 6, 7, 8]
+    control = ADAPT | OUTPUT
+    stimulus.start()
+    stimulus.configure(control, harmonics, 0xA000, 0, 1, 32)
+    stimulus.registers(16, gains(rng))
+    for order in range(4):
+        stimulus.load(order, OrderData(rng, 5000))
+    stimulus.settle_after_reset()
+    stimulus.acoustics = Acoustics(rng, tones_for(rng, [1, 2, 5], 6000))
+    stimulus.frames(2)
+
+    # COMMIT behind the core reset, 4 down to 1 idle cycles after the CTRL word
+    for gap in (4, 3, 2, 1):
+        stimulus.control(control | RST_CORE)
+        stimulus.idle(gap - 1)
+        stimulus.commit(0x0B, quiet=False)
+        stimulus.settle_after_reset()
+        stimulus.frames(3)
+
+    stimulus.rotor.plan(2, [64] * 7)
+    for _ in range(7):
+        stimulus.until_mark()
+    stimulus.frames(44)
+    stimulus.end()
+    return stimulus, [
+        'Orders 0 to 3 are loaded and not committed. CTRL.rst_core is written with adapt and output,',
+        'and a COMMIT of orders 0, 1 and 3 follows the CTRL word after 4, 3, 2 and then 1 idle cycles,',
+        'so that the parser takes it while the core pipeline is in reset. Each commit is held until',
+        'the memory clear after the reset has ended, and the status packets then show 0x0B as the',
+        'active and ready masks. After the last one the tracker locks at 64 frames a revolution, and',
+        'the three orders play and adapt while order 2 stays silent.',
+    ]
+
+
+def run_core_reset_bist():
+    stimulus = Stimulus('core_reset_bist', 118)
+    rng = stimulus.rng
+    control = ADAPT | OUTPUT
+    stimulus.start()
+    stimulus.configure(control, [1, 2, 3, 4, 5, 6, 7, 8], 0x8000, 0, 0, 32)
+    stimulus.settle_after_reset()
+    stimulus.acoustics = Acoustics(rng, tones_for(rng, [1], 6000))
+    stimulus.frames(2)
+
+    # a core reset after a finished run
+    stimulus.idle_until(stimulus.chip.last_commit + model.DRIVE_BUSY)
+    stimulus.bist(30)
+    stimulus.wait_bist()
+    stimulus.settle_after_reset()
+    stimulus.frames(2)
+    stimulus.control(control | RST_CORE)
+    stimulus.settle_after_reset()
+    stimulus.frames(3)
+
+    # bist_start rises 3 to 9 port cycles after the CTRL word, inside the reset
+    for spacing in range(3, 10):
+        stimulus.idle_until(stimulus.chip.last_commit + model.DRIVE_BUSY)
+        stimulus.control(control | RST_CORE, quiet=False)
+        stimulus.idle(spacing - 1)
+        stimulus.bist(30)
+        stimulus.wait_bist()
+        stimulus.settle_after_reset()
+        stimulus.frames(2)
+    stimulus.end()
+    return stimulus, [
+        'A BIST run ends with bist_done set and bist_fail clear, and a CTRL.rst_core written after it',
+        'leaves both as they were. CTRL.rst_core is then written with adapt and output, and',
+        'bist_start is pulsed high for 30 ns 3, 4, 5, 6, 7, 8 and 9 smp_clk cycles after the CTRL',
+        'word (about 14 to 41 core cycles), so that the edge comes after the parser has taken the',
+        'word and while the core pipeline is in reset. Each pulse starts a BIST run, and bist_done',
+        'rises at its end.',
+    ]
+
+
+def run_core_reset_frame():
+    stimulus = Stimulus('core_reset_frame', 119)
+    rng = stimulus.rng
+    harmonics = [1, 2, 3, 4, 5, 6, 7, 9]
+    control = ADAPT | OUTPUT
+    standard_start(stimulus, harmonics, mu=0xC000, leak=0, average=1, swap=32, orders=range(8), scale=6000)
+    stimulus.acoustics = Acoustics(rng, tones_for(rng, harmonics, 5000))
+
+    # CTRL word 40 to 42 cycles after the last SAMPLES word, once the frame is handed over
+    for delay in (40, 41, 42):
+        stimulus.rotor.plan(2, [64] * 7)
+        for _ in range(7):
+            stimulus.until_mark()
+        stimulus.frames(40)
+        stimulus.idle_until(stimulus.chip.last_samples_word + delay - 1)
+        stimulus.control(control | RST_CORE, quiet=False)
+        stimulus.idle(25)
+        stimulus.commit(0xFF)
+        stimulus.settle_after_reset()
+    stimulus.frames(3)
+    stimulus.end()
+    return stimulus, [
+        'All eight orders adapt at 64 frames a revolution until every speaker plays a nonzero',
+        'sample. CTRL.rst_core is then written with adapt and output 40, 41 and 42 smp_clk cycles',
+        'after the last word of a SAMPLES packet, so that the reset reaches the core while the',
+        'drive frame of that packet is being sent. The frame is sent whole with the samples and',
+        'status handed over before the reset. A COMMIT of all orders is held through the memory',
+        'clear, and the chip locks and adapts again from zero amplitudes before the next trial.',
+    ]
+
+
 RUNS = [
     ('smoke', run_smoke),
     ('workload', run_workload),
@@ -1437,6 +1545,9 @@ RUNS = [
     ('tach_restart', run_tach_restart),
     ('tach_clear', run_tach_clear),
     ('tach_clear_mark', run_tach_clear_mark),
+    ('core_reset_commit', run_core_reset_commit),
+    ('core_reset_bist', run_core_reset_bist),
+    ('core_reset_frame', run_core_reset_frame),
 ]
 
 

@@ -30,6 +30,7 @@ CLEAR_MIN = 55        # the clear after rst_n lasts at least this long (256 core
 HANDOVER_MAX = 40     # SAMPLES last word to its status sampled (184 core cycles)
 HANDOVER_MIN = 24     # status surely not yet sampled (110 core cycles)
 PLACE_GUARD = 3       # point placement of a frame surely ended (14 core cycles)
+PARSED = 4            # last word of a packet to a BIST edge that surely finds it parsed
 PIN_SETTLE = 3        # words this close to rst_n are uncertain
 TEST_FRAME_GAP = 400  # SAMPLES frames apart in the test modes, where a core cycle is a round
 TEST_CLEAR = 300      # memory clear after entry to the test modes (256 rounds)
@@ -321,6 +322,7 @@ class Chip:
         self.tach_level = 0
         self.last_tach_edge = -1e9
         self.last_samples_word = -1e9
+        self.last_word = -1e9
         self.recent_writes = []
         self.bist_running = False
         self.bist_done = 0
@@ -442,6 +444,7 @@ class Chip:
                 self.burst = Burst(not self.previous_valid)
                 self.burst.harmless = (data >> 12) == 0x4 and (data & 0x1FF) >= 32
             self.burst.words.append((now, data))
+            self.last_word = now
             if self.burst.accepted:
                 self._fifo_write()
         elif self.burst is not None:
@@ -601,8 +604,9 @@ class Chip:
             self.pending_swap.dirty |= 1 << order
         self._touch(when)
 
+    # The parser is outside the core pipeline reset, so a commit that it takes
+    # during that reset is held like one during the memory clear after it.
     def _commit(self, when, mask):
-        self._core_access(when)
         if when < self.clear_until:
             self.held_until = max(self.held_until, self.clear_until)
             self.held_mask |= mask
@@ -716,11 +720,15 @@ class Chip:
                 if word_time + SOFT_START_MIN <= when <= word_time + SOFT_END_MAX:
                     raise TimingHazard('frame at %.0f inside a drive reset' % when)
 
+    # bist_done and bist_fail belong to the BIST controller, which the core
+    # reset leaves alone. A frame whose samples and status are surely with
+    # the drive port before the reset acts is sent whole, so its words are
+    # final.
     def _soft_core(self, when):
-        if self.bist_done or self.bist_fail:
-            raise TimingHazard('core reset after BIST leaves bist_done open')
         if when - self.last_tach_edge < SOFT_END_MAX + 5:
             raise TimingHazard('tach active around a core reset')
+        if self.watch is not None and when >= self.watch[0] + HANDOVER_MAX:
+            self.watch = None
         self._reset_core()
 
         # the tach synchronizer leaves reset low, so a high tach reads as an edge
@@ -832,6 +840,8 @@ class Chip:
         now = self.time
         if self.burst is not None:
             raise TimingHazard('bist_start during a burst')
+        if now - self.last_word < PARSED:
+            raise TimingHazard('bist_start before the last packet has surely been parsed')
         if now - self.last_commit < DRIVE_BUSY:
             raise TimingHazard('bist_start while a frame may be in flight')
         if self.tracker.pending:
