@@ -199,6 +199,7 @@ class Stimulus:
         self.orders = {}
         self.jitter = None
         self.short_high = False
+        self.due = []
 
     # events
 
@@ -213,8 +214,11 @@ class Stimulus:
         cycles = int(math.ceil(cycles))
         while cycles > 0:
             step = min(cycles, 0xFFFFFF)
+            if self.due:
+                step = min(step, max(1, int(math.ceil((self.due[0][0] - self.now()) / self.chip.port_step))))
             self.emit((model.EVENT_IDLE << 28) | step)
             cycles -= step
+            self.due_marker()
 
     def idle_until(self, time):
         if time > self.now():
@@ -262,12 +266,22 @@ class Stimulus:
     def marker(self, code):
         self.emit((model.EVENT_MARKER << 28) | code)
 
+    # A marker set for a later time goes in at the first port cycle that
+    # reaches it, also inside a burst.
+    def marker_at(self, time, code):
+        self.due = sorted(self.due + [(time, code)])
+
+    def due_marker(self):
+        while self.due and self.now() >= self.due[0][0]:
+            self.marker(self.due.pop(0)[1])
+
     def end(self):
         self.idle(40)
         self.emit(model.EVENT_END << 28)
 
     def port_words(self, words):
         for word in words:
+            self.due_marker()
             if self.jitter is not None:
                 self.port_high(self.jitter_high())
             self.emit((model.EVENT_WORD << 28) | (1 << 16) | (word & 0xFFFF))
@@ -567,8 +581,15 @@ def run_smoke():
     ]
 
 
+# Power window: the solve of the eighth mark, which the RTL takes 4,202
+# cycles for (status word 3). The mark frame commits about 3.5 smp_clk
+# cycles after its last word.
+WINDOW_SOLVE = 4202
+WINDOW_COMMIT = 4
+
+
 def run_workload():
-    stimulus = Stimulus('workload', 102)
+    stimulus = Stimulus('workload', 102, spacing=34)
     rng = stimulus.rng
     harmonics = [1, 2, 3, 4, 6, 8, 11, 0]
     standard_start(stimulus, harmonics, mu=0xC000, leak=5, average=1, swap=40, orders=range(8), scale=6000)
@@ -576,13 +597,18 @@ def run_workload():
     stimulus.rotor.plan(2, [64] * 8)
     state = {'marks': 0, 'since': None}
 
-    # register stream while a solve runs
+    # register stream during the solves of the fifth and sixth marks, power
+    # window on the solve of the eighth
     def traffic(mark):
         if mark:
             state['marks'] += 1
             state['since'] = 0
+            if state['marks'] == 8:
+                start = stimulus.chip.last_samples_word + WINDOW_COMMIT
+                stimulus.marker_at(start, 1)
+                stimulus.marker_at(start + math.ceil(WINDOW_SOLVE * model.CORE_NS / model.SMP_NS), 2)
             return
-        if state['since'] is None or state['marks'] < 5:
+        if state['since'] is None or state['marks'] not in (5, 6):
             return
         state['since'] += 1
         if state['since'] > 14:
@@ -592,21 +618,21 @@ def run_workload():
             speaker = rng.randrange(16)
             stimulus.registers(16 + speaker, [rng.randrange(0x2000, 0x7000)])
 
-    for _ in range(2 + 64 * 8 + 12):
-        mark, _ = stimulus.rotor.peek()
-        if mark and state['marks'] == 5:
-            stimulus.marker(1)
-        if mark and state['marks'] == 7:
-            stimulus.marker(2)
+    for _ in range(2 + 64 * 8 + 45):
         traffic(stimulus.frame())
     stimulus.end()
-    stimulus.purpose.append('The power window runs from the sixth mark to the eighth.')
+    stimulus.purpose.append('The power window runs from the commit of the eighth mark frame for %d core cycles.'
+                            % WINDOW_SOLVE)
     return stimulus, [
         'All eight orders loaded (harmonics 1, 2, 3, 4, 6, 8, 11 and 0) with sustained operation at 64',
-        'frames a revolution and frames close to the full port rate. From the fifth mark on every solve',
-        'overlaps the extraction of the last revolution and the synthesis of every frame, and a register',
-        'write stream (MU, LEAK, AVG and SWAP with unchanged values, and GAIN changes) runs during each',
-        'solve. Markers 1 and 2 bracket two full revolutions of steady operation.',
+        'frames a revolution. SAMPLES packets follow each other with one idle cycle, 34 smp_clk cycles',
+        'a frame, which is the full rate of the port. From the fifth mark on every solve covers all',
+        'eight orders and overlaps the extraction of the last revolution and the synthesis of every',
+        'frame. During the first 14 frames of the solves of the fifth and sixth marks a register write',
+        'stream (MU, LEAK, AVG and SWAP with unchanged values, and GAIN changes) stretches the frame',
+        'spacing. The solves of the seventh to ninth marks run with every frame at the full rate.',
+        'Markers 1 and 2 bracket the solve of the eighth mark, from the commit of its mark frame to',
+        'its last amplitude write.',
     ]
 
 
