@@ -284,11 +284,14 @@ module drive_checker (
       check_pin(3, status_buffer[0][3], "bist_fail");
     end
 
-    // a solve length is reported when it first appears
+    // The solve length is a throughput figure, which the sign-off goal on
+    // FIGURE solve_cycles judges. A solve over the limit is noted when it
+    // first appears and does not fail the run, so that the run still gives
+    // its figures.
     if (status_buffer[3] != last_solve && int'(status_buffer[3]) > solve_limit)
-      report($sformatf("frame %0d: last solve took %0d cycles", frame_sequence, status_buffer[3]));
+      $display("NOTE frame %0d: last solve took %0d cycles, over %0d", frame_sequence, status_buffer[3], solve_limit);
     if (int'(status_buffer[4]) > solve_maximum && int'(status_buffer[4]) > solve_limit)
-      report($sformatf("frame %0d: longest solve is %0d cycles", frame_sequence, status_buffer[4]));
+      $display("NOTE frame %0d: longest solve is %0d cycles, over %0d", frame_sequence, status_buffer[4], solve_limit);
     last_solve = status_buffer[3];
     if (int'(status_buffer[4]) > solve_maximum)
       solve_maximum = int'(status_buffer[4]);
