@@ -12,9 +12,6 @@ SYNTHESIS     = $(SYNTHESIS_EXE) tools/synth.tcl
 export OPENROAD_EXE = /usr/local/bin/laypnr
 LAYOUT              = $(OPENROAD_EXE) -exit -no_init -threads $(THREADS)
 
-# settings of the tool's own that the ECO on the routed design sources
-export ECO_TOOL_TCL = $(CURDIR)/tools/eco_settings.tcl
-
 # ---------------------------------------------------------------- pictures
 # The layout tool draws no pictures, so OpenROAD draws them from a DEF.
 PICTURE = QT_QPA_PLATFORM=offscreen /usr/local/bin/openroad -exit -no_init
