@@ -51,7 +51,7 @@ FORCE:
 $(STAMPS)/synth: $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(call write-stamp,$(filter-out FORCE,$^),$(SYNTHESIS) $(SYNTHESIS_VERSION) lanes $(SYNTH_LANES))
 
-$(STAMPS)/layout: $(wildcard flow/*) constraints/func.sdc tools/tools.mk tools/eco_settings.tcl FORCE
+$(STAMPS)/layout: $(wildcard flow/*) constraints/func.sdc tools/tools.mk FORCE
 	$(call write-stamp,$(filter-out FORCE,$^),$(OPENROAD_EXE) $(LAYOUT_VERSION) $(FLOW_HOME))
 
 # ---------------------------------------------------------------- synthesis

@@ -88,3 +88,7 @@ export ECO_BUFFER_PINS       =
 export ECO_MACRO_REACH       = 300
 export ECO_BUFFER_CELL       = sg13g2_buf_8
 export ECO_LIMIT_MARGIN      = 20
+# A repeater of drive 1 or 2 on a late path that drives more routed wire than
+# this (um) gets the drive-8 cell. The flow's extraction reads about 0.125 fF
+# a micron here (1,522 um took 0.19 pF), so 400 um is about 50 fF.
+export ECO_WEAK_WIRE         = 400

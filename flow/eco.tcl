@@ -118,12 +118,7 @@ set limit_margin $::env(ECO_LIMIT_MARGIN)
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin -verbose
 
 # ---------------------------------------------------------------- timing repair
-# Pins are not swapped, so that the logic of every cell stays as routed. The
-# layout tool's own repair settings come from the file that ECO_TOOL_TCL
-# names.
-if {[info exists ::env(ECO_TOOL_TCL)]} {
-    source $::env(ECO_TOOL_TCL)
-}
+# Pins are not swapped, so that the logic of every cell stays as routed.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 if {$setup_before < $setup_margin} {
@@ -167,6 +162,40 @@ puts [format "ECO: setup %.3f ns after hold repair" $setup_after_hold]
 if {$setup_after_hold < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
 }
+
+# ---------------------------------------------------------------- weak repeaters
+# Setup repair prices each resize against its area, and can leave a repeater
+# of drive 1 or 2 on a long wire of a late path, such as a macro read pin's
+# buffer that drives a capture register 1.5 mm away. Sign-off's extraction
+# reads such wires slower than the flow's. Each such repeater on a path
+# within the setup margin gets the drive-8 cell of its kind.
+set units [$block getDbUnitsPerMicron]
+set weak_wire $::env(ECO_WEAK_WIRE)
+set weak {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $setup_margin] {
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {$inst eq "NULL" || ![regexp {^(sg13g2_(buf|inv))_[12]$} [[$inst getMaster] getName] -> kind]} {
+            continue
+        }
+        set wire [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+        set wire [$wire getWire]
+        if {$wire ne "NULL" && [$wire getLength] > $weak_wire * $units} {
+            dict set weak [$inst getName] ${kind}_8
+        }
+    }
+}
+dict for {name strong} $weak {
+    replace_cell [get_cells $name] $strong
+}
+puts "ECO: [dict size $weak] weak repeaters on late paths sized up"
+set setup_after_weak [worst_slack -max]
+puts [format "ECO: setup %.3f ns after the weak repeaters" $setup_after_weak]
 
 # ---------------------------------------------------------------- placement
 # Only new and resized cells may move, so every other cell is locked.
