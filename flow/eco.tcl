@@ -183,9 +183,24 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endp
         if {$inst eq "NULL" || ![regexp {^(sg13g2_(buf|inv))_[12]$} [[$inst getMaster] getName] -> kind]} {
             continue
         }
-        set wire [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
-        set wire [$wire getWire]
-        if {$wire ne "NULL" && [$wire getLength] > $weak_wire * $units} {
+        # Repair takes the wires off the nets that it changed, so a net
+        # without one is measured by the box of its pins.
+        set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            set length [$wire getLength]
+        } else {
+            set xs {}
+            set ys {}
+            foreach iterm [$net getITerms] {
+                set box [$iterm getBBox]
+                lappend xs [$box xMin] [$box xMax]
+                lappend ys [$box yMin] [$box yMax]
+            }
+            set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                              + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        }
+        if {$length > $weak_wire * $units} {
             dict set weak [$inst getName] ${kind}_8
         }
     }
