@@ -16,6 +16,8 @@ module drive_checker (
   input  logic        test_mode,
   input  logic        scan_en,
   input  var int      drive_resets,
+  input  var int      core_resets,
+  input  var int      clears,
   input  var int      bist_runs,
   input  var real     period_ns,
   output logic        stalled,
@@ -185,6 +187,16 @@ module drive_checker (
   logic [15:0] sample_buffer [0:sample_words-1];
   logic [15:0] status_buffer [0:status_words-1];
 
+  // solve word history
+  logic [15:0] solve_length        = '0;
+  logic [15:0] solve_longest       = '0;
+  logic [15:0] revolutions         = '0;
+  logic        solve_end_allowed   = 0;
+  logic        core_reset_pending  = 0;
+  logic        clear_pending       = 0;
+  int          core_resets_seen    = 0;
+  int          clears_seen         = 0;
+
   // status pin history
   logic [3:0]  pin_value           = '0;
   logic [3:0]  pin_before          = '0;
@@ -271,6 +283,58 @@ module drive_checker (
                      frame_sequence, name, pin_value[index], bit_value));
   endtask
 
+  // Word 3 is taken when a solve ends, and solves start only at mark frames,
+  // so it changes at most once for each revolution counted in word 7. The
+  // port shows a CTRL write some cycles before it acts, so a return to 0 is
+  // accepted from the write until a packet shows it.
+  task automatic check_solve_words();
+    logic [15:0] length;
+    logic [15:0] longest;
+
+    length = status_buffer[3];
+    longest = status_buffer[4];
+
+    if (core_resets != core_resets_seen) begin
+      core_resets_seen = core_resets;
+      core_reset_pending = 1;
+    end
+    if (clears != clears_seen) begin
+      clears_seen = clears;
+      clear_pending = 1;
+    end
+
+    if (status_buffer[7] != revolutions)
+      solve_end_allowed = 1;
+    revolutions = status_buffer[7];
+
+    if (length != solve_length && !(core_reset_pending && length == 16'd0)) begin
+      if (solve_end_allowed)
+        solve_end_allowed = 0;
+      else
+        report($sformatf("frame %0d: status 3 (last solve) moved from %0d to %0d with no revolution counted since its last change",
+                         frame_sequence, solve_length, length));
+    end
+
+    if (longest > solve_longest && longest != length) begin
+      report($sformatf("frame %0d: status 4 (longest solve) rose from %0d to %0d, not to the last solve %0d",
+                       frame_sequence, solve_longest, longest, length));
+    end else if (longest < solve_longest) begin
+      if ((core_reset_pending || clear_pending) && (longest == 16'd0 || longest == length))
+        clear_pending = 0;
+      else
+        report($sformatf("frame %0d: status 4 (longest solve) fell from %0d to %0d without a reset or clear",
+                         frame_sequence, solve_longest, longest));
+    end
+
+    if (longest == 16'd0) begin
+      clear_pending = 0;
+      if (length == 16'd0)
+        core_reset_pending = 0;
+    end
+    solve_length = length;
+    solve_longest = longest;
+  endtask
+
   task automatic finish_status_packet();
     logic unlocked;
     logic muted;
@@ -295,6 +359,10 @@ module drive_checker (
     last_solve = status_buffer[3];
     if (int'(status_buffer[4]) > solve_maximum)
       solve_maximum = int'(status_buffer[4]);
+
+    // the low bytes carry the scan outputs in the test modes
+    if (!test_mode)
+      check_solve_words();
 
     // Outputs are zero without lock. The status is sampled at the hand-off,
     // so the check waits for two unlocked frames in a row to stay clear of a
@@ -373,6 +441,14 @@ module drive_checker (
     drive_reset_pending = 0;
     previous_unlocked = 1;
     previous_muted = 0;
+    solve_length = '0;
+    solve_longest = '0;
+    revolutions = '0;
+    solve_end_allowed = 0;
+    core_reset_pending = 0;
+    clear_pending = 0;
+    core_resets_seen = core_resets;
+    clears_seen = clears;
   endtask
 
   // ==========================================================================

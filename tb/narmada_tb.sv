@@ -65,6 +65,8 @@ module narmada_tb;
   // ==========================================================================
   logic bist_quiet   = 0;
   int   drive_resets = 0;
+  int   core_resets  = 0;
+  int   clears       = 0;
   int   bist_runs    = 0;
   real  period_ns    = 8.695;
   logic stalled;
@@ -91,6 +93,8 @@ module narmada_tb;
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .drive_resets   (drive_resets),
+    .core_resets    (core_resets),
+    .clears         (clears),
     .bist_runs      (bist_runs),
     .period_ns      (period_ns),
     .stalled        (stalled),
@@ -312,8 +316,9 @@ module narmada_tb;
     time_limit = 2.0 * stimulus_time() + 1000000.0;
   endtask
 
-  // Register packets are followed here only to learn when CTRL.rst_drv is
-  // written, which lets the checker accept the restarted frame sequence.
+  // Register packets are followed here only to learn when CTRL.clear,
+  // rst_core and rst_drv are written, which lets the checker accept the
+  // restarted frame sequence and the solve words that return to 0.
   task automatic follow_port(input logic valid, input logic [15:0] data);
     int address;
 
@@ -325,6 +330,10 @@ module narmada_tb;
       burst_index = 0;
     end else if (!burst_dropped && burst_type == 4'h4) begin
       address = int'(burst_base) + burst_index;
+      if (address == 0 && data[2])
+        clears++;
+      if (address == 0 && data[4])
+        core_resets++;
       if (address == 0 && data[5])
         drive_resets++;
       burst_index++;
