@@ -526,6 +526,7 @@ module narmada_core #(
         .cfg_wr_order     (cfg_wr_order),
         .commit_valid     (commit_valid),
         .commit_mask      (commit_mask),
+        .core_reset_req   (rst_core_req),
         .solve_start      (solve_start),
         .solve_covered    (solve_covered),
         .solve_done       (solve_done),

@@ -24,6 +24,7 @@ module order_synth
     input  logic [2:0]        cfg_wr_order,
     input  logic              commit_valid,
     input  logic [7:0]        commit_mask,
+    input  logic              core_reset_req,
 
     input  logic              solve_start,
     input  logic [7:0]        solve_covered,
@@ -129,12 +130,13 @@ module order_synth
     end
 
     // The parser stays out of the core pipeline reset, so a commit that it
-    // takes during that reset is held here until the memory clear ends.
+    // takes during that reset is held here until the memory clear ends. A
+    // later CTRL.rst_core clears what is held, as it clears the flags.
     always_ff @(posedge clk or negedge port_rst_n) begin
         if (!port_rst_n) begin
             held_active <= '0;
             held_ready  <= '0;
-        end else if (bist_end) begin
+        end else if (bist_end || core_reset_req) begin
             held_active <= '0;
             held_ready  <= '0;
         end else begin
