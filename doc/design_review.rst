@@ -5,8 +5,8 @@ Narmada-ANC design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, each working concrete cases through it. A second
 set of cases was later found by reading the plan, a third in the release 1.0
-layout, and a fourth in the review of ECO 1 before the specification was
-edited. Every case that held is listed below with its fix and the test or
+layout, a fourth in the review of ECO 1 before the specification was edited,
+and a fifth in the review of the reset repairs of release 1.3. Every case that held is listed below with its fix and the test or
 run that covers it. Severity is critical (the chip cannot work), major (a
 function or target fails) or minor.
 
@@ -323,3 +323,67 @@ soft resets during the mute change nothing else, and that the status packet
 and the status pins are unchanged. Bench cases ``tach_mute`` and
 ``tach_restart`` cover the mute with a relock, a BIST run and a core
 reset.
+
+5 Review of release 1.3
+=======================
+
+Release 1.3 moves the held commit flags, the sample set handed to the drive
+port and the memory BIST controller from the core pipeline reset to the port
+reset, and holds the tach mute at each mark. One reviewer worked cases
+through the change, its documents and the RTL, with short simulations. The
+table gives each case that held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - A COMMIT taken during the memory clear after one ``CTRL.rst_core``
+       survived a second ``CTRL.rst_core`` sent while that clear still ran,
+       since the held flags took the port reset alone. The same packets with
+       the COMMIT after the clear left both masks 0, so the outcome followed
+       cycle timing rather than packet order.
+     - major
+     - A ``CTRL.rst_core`` request clears the held flags, as the reset
+       clears ``active`` and ``ready``. A COMMIT taken after the request is
+       still held through the reset.
+     - Bench case ``core_reset_held``, both orders.
+   * - R4-2
+     - The documents said that a ``CTRL.rst_core`` during a BIST run does
+       not stop the run, but the parser drops every configuration packet
+       while the BIST runs, so the write is lost.
+     - minor
+     - The specification (section 8) and the integration notes say that
+       the write is dropped and must be sent again after ``bist_done``.
+     - Document wording; no bench case.
+   * - R4-3
+     - A ``bist_start`` edge a few cycles after a drive frame began let
+       that frame go out whole with ``bist_active`` high, while the
+       specification said that no frame is sent during a run. Release 1.2
+       did the same.
+     - minor
+     - The specification (section 7.2) states the design's rule: no frame
+       starts during a run, and one already begun is sent whole.
+     - Document wording; the reference model refuses this timing, so no
+       bench case.
+   * - R4-4
+     - A ``rst_n`` that falls during a BIST run drops ``A_BIST_EN`` at once,
+       while the memory clear's reset state raises ``A_MEN`` of ``u_err``
+       and ``u_amp`` in the same cycle, against the macro's rule of one
+       cycle with ``A_MEN`` low around each change of ``A_BIST_EN``.
+       Releases up to 1.2 did the same.
+     - minor
+     - None in release 1.3. The chip reset abandons the run, and the memory
+       clear after ``rst_n`` writes every word of both macros again.
+     - Listed; no bench case.
+
+The review found sound a ``bist_start`` edge during a core reset in every
+state of the controller, the sample set kept for a frame in flight with the
+drive port's toggle kept in step, the mute held at each mark across core
+resets, BIST holds and lost lock, and both resets in the test modes, where
+they follow ``rst_n``.

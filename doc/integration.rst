@@ -273,8 +273,9 @@ controller first waits until every unit is idle, so a solve in progress is
 abandoned without a bank swap. Each of the twelve SRAM macros then runs
 March C- through its BIST port. A run takes about 5,200 core cycles (about
 45 us at 115 MHz). An edge during a run is ignored. A run started during a
-reset of the core pipeline begins once the units are idle after that reset,
-and a write of ``CTRL.rst_core`` during a run does not stop it.
+reset of the core pipeline begins once the units are idle after that reset.
+A write of ``CTRL.rst_core`` during a run is dropped with every other
+configuration packet, so the host sends it again after ``bist_done``.
 
 ========================  ==============================================================
 Pin or behaviour          During and after a run

@@ -514,8 +514,9 @@ commit (a mark frame with two old points being the longest).
 For every output sample set, ``drv_tx`` sends a sample frame (a header and 16
 words) and then a status packet (a header and 8 words), each followed by at
 least one idle cycle. The formats are in the interface description. No frame
-is sent while the memory BIST runs or while the drive domain is in reset; a
-frame that the reset cuts is not resumed. The sample set handed to ``drv_tx``
+starts while the memory BIST runs or while the drive domain is in reset, and
+a frame that the drive reset cuts is not resumed. A frame begun before a BIST
+run starts is sent whole. The sample set handed to ``drv_tx``
 is kept through a reset of the core pipeline, so a frame in flight is sent
 whole.
 
@@ -537,9 +538,9 @@ every order, and the drive port resumes.
 
 A rising edge during a run is ignored. The controller and its synchronizer
 are reset by ``rst_n`` alone. An edge during a reset of the core pipeline
-starts a run once the units are idle after that reset, a ``CTRL.rst_core``
-during a run does not stop it, and ``bist_done`` and ``bist_fail`` hold
-through every soft reset.
+starts a run once the units are idle after that reset, and ``bist_done`` and
+``bist_fail`` hold through every soft reset. A ``CTRL.rst_core`` sent during
+a run is dropped with every other configuration packet (section 3.2).
 
 9 Clocks, modes and test
 ========================
