@@ -70,7 +70,7 @@
    "+test=errors+tach_clear",
    "+test=bank_per_order+tach_restart",
    "+test=random_a",
-   "+test=random_b"
+   "+test=random_b+core_reset_held"
   ]
  },
  "spec": "doc/spec.rst",

@@ -1554,6 +1554,43 @@ def run_core_reset_frame():
     ]
 
 
+def run_core_reset_held():
+    stimulus = Stimulus('core_reset_held', 120)
+    control = ADAPT | OUTPUT
+    stimulus.start()
+    stimulus.configure(control, [1, 2, 3, 4, 5, 6, 7, 8], 0x8000, 0, 0, 32)
+    stimulus.settle_after_reset()
+    stimulus.frames(1)
+
+    # held COMMIT, then a second CTRL.rst_core before the memory clear ends
+    for gap, spacing in ((3, 20), (30, 10)):
+        stimulus.control(control | RST_CORE)
+        stimulus.idle(gap - 1)
+        stimulus.commit(0x0B, quiet=False)
+        stimulus.idle(spacing - 1)
+        stimulus.control(control | RST_CORE, quiet=False)
+        stimulus.settle_after_reset()
+        stimulus.frames(2)
+
+    # COMMIT right behind the second CTRL.rst_core
+    stimulus.control(control | RST_CORE)
+    stimulus.idle(19)
+    stimulus.control(control | RST_CORE, quiet=False)
+    stimulus.commit(0x0B, quiet=False)
+    stimulus.settle_after_reset()
+    stimulus.frames(2)
+    stimulus.end()
+    return stimulus, [
+        'No order is loaded and no tach mark is given. CTRL.rst_core is written with adapt and',
+        'output, and a COMMIT of orders 0, 1 and 3 follows the CTRL word after 3 idle cycles (inside',
+        'the reset) and, in a second trial, after 30 (inside the memory clear after it), so that it',
+        'is held. A second CTRL.rst_core follows the COMMIT before the clear has ended, and removes',
+        'the held commit as it removes the flags, so the status packets after that clear show 0x00',
+        'as the active and ready masks. In the last trial the COMMIT comes one idle cycle after the',
+        'second CTRL word, is held through that reset and its clear, and then shows 0x0B.',
+    ]
+
+
 RUNS = [
     ('smoke', run_smoke),
     ('workload', run_workload),
@@ -1574,6 +1611,7 @@ RUNS = [
     ('core_reset_commit', run_core_reset_commit),
     ('core_reset_bist', run_core_reset_bist),
     ('core_reset_frame', run_core_reset_frame),
+    ('core_reset_held', run_core_reset_held),
 ]
 
 
