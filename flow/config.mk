@@ -68,7 +68,10 @@ export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export USE_FILL              = 1
 # The platform sets FILL_CONFIG after this file is read, so the rules are
-# given with override.
+# given with override. Metal4 and Metal5 fill keeps 0.45 um to other fill and
+# to wires, against the 0.42 um of the kit's rules, because with 0.6 and
+# 1.0 um the centre of the core reached only 24.7 and 23.9 % of the 25 %
+# that each 800 um window needs on those layers (run r24).
 override export FILL_CONFIG  = $(FLOW_DIR)/fill.json
 export PRE_DENSITY_FILL_TCL  = $(FLOW_DIR)/fill.tcl
 export SEAL_GDS              = $(RESULTS_DIR)/sealring.gds

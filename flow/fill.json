@@ -48,8 +48,8 @@
                 "datatype": 22,
                 "width": [5.0, 2.0, 1.0],
                 "height": [5.0, 2.0, 1.0],
-                "space_to_fill": 0.6,
-                "space_to_non_fill": 0.6
+                "space_to_fill": 0.45,
+                "space_to_non_fill": 0.45
             }
         },
         "Metal5": {
@@ -61,8 +61,8 @@
                 "datatype": 22,
                 "width": [5.0, 2.0, 1.0],
                 "height": [5.0, 2.0, 1.0],
-                "space_to_fill": 1.0,
-                "space_to_non_fill": 0.6
+                "space_to_fill": 0.45,
+                "space_to_non_fill": 0.45
             }
         },
         "TopMetal1": {

@@ -81,7 +81,7 @@ $(LAYOUT_REPORTS)/%/density/6_final.log: $(LAYOUTS)/%/6_final.gds
 	rm -rf $(dir $@)
 	mkdir -p $(dir $@)
 	$(DENSITY) --path=$(abspath $<) --run_dir=$(abspath $(dir $@)) > $@.tmp 2>&1 || \
-	    grep "Violated rules" $@.tmp
+	    { grep "Violated rules" $@.tmp; exit 1; }
 	mv $@.tmp $@
 
 # ---------------------------------------------------------------- pictures
