@@ -230,6 +230,8 @@ Resource                Requests                           Outcome
                         in the same stream
 ``active``, ``ready``   COMMIT during a core pipeline      the commit is held until the clear ends
                         reset or the clear after it
+``active``, ``ready``   held COMMIT and a later            in packet order; the reset clears the
+                        ``CTRL.rst_core``                  held commit
 all macros              memory BIST, any functional use    BIST waits until every unit is idle;
                                                            packets during BIST are dropped
 ``CTRL``                soft reset bit, ``adapt``,         all fields of the word take effect

@@ -220,7 +220,8 @@ COMMIT with bit k set                    set                 set
 
 A commit takes effect only once the clearing of ``u_err`` and ``u_amp``
 (section 6.4) has finished. One that arrives earlier, also while a reset of
-the core pipeline lasts, is held until then. An order that is rewritten
+the core pipeline lasts, is held until then. A later ``CTRL.rst_core``
+clears a held commit, as it clears the flags. An order that is rewritten
 therefore keeps playing its present amplitudes and stops adapting until the
 host commits the new set, so a solve never mixes an old factor with a new
 matrix.
