@@ -121,9 +121,10 @@ The soft resets stretch themselves to their length, so a single register
 write is enough. While ``rst_n`` is low, ``drv_clk`` is held low and
 ``drv_valid`` is low. The first rising edge of ``drv_clk`` comes within eight
 core cycles after ``rst_n`` rises. After ``rst_n`` and after every reset of
-the core pipeline the core clears its error and amplitude memories. A COMMIT packet that arrives while the core
-pipeline is in reset (``CTRL.rst_core``) or during that clear is held, and it
-takes effect when the clear ends.
+the core pipeline the core clears its error and amplitude memories. A
+COMMIT packet that arrives while the core pipeline is in reset
+(``CTRL.rst_core``) or during that clear is held, and it takes effect when
+the clear ends. A later ``CTRL.rst_core`` clears a held commit.
 
 2.2 Clearing the alarms after a reset
 -------------------------------------
