@@ -207,3 +207,64 @@ means the figure was not produced at that stage.
      - --
      - 0 deck markers with the extra rules; LVS clean
      - 2.05
+   * - r20
+     - release 1.3: the repaired RTL laid out anew, ECO stage as release
+       1.1
+     - GDS; sign-off slack check FAIL (7 endpoints at ``u_ch0``)
+     - -0.165 (sign-off)
+     - -0.545 (sign-off)
+     - +0.109 (sign-off)
+     - 2 (edges over the adjusted capacity, free tracks left)
+     - 0 router
+     - 2.05
+   * - r21
+     - ECO repair with area priced at a twentieth
+     - GDS; the ECO repaired as in r20
+     - +0.013 (flow)
+     - --
+     - --
+     - 2
+     - 0 router
+     - 2.05
+   * - r22
+     - ECO: weak repeaters on late paths sized up (4 cells)
+     - GDS; ``u_ch0`` read path -0.093 in the flow
+     - -0.093 (flow)
+     - --
+     - --
+     - 2
+     - 0 router
+     - 2.05
+   * - r23
+     - ECO: a net without wires measured by its pins (8 cells sized up);
+       own checks; whole sign-off run stopped after its timing checks
+       when the review found case R4-1
+     - GDS; sign-off timing checks pass
+     - +0.009 (sign-off)
+     - 0
+     - +0.109 (sign-off)
+     - 2
+     - 0 router
+     - 2.05
+   * - r24
+     - release 1.3: R4-1 repaired (held commit cleared by a core reset
+       request), laid out anew; whole sign-off run stopped after its drc
+       check
+     - GDS; sign-off drc FAIL (Metal4 and Metal5 fill density in one
+       window, 24.7 and 23.9 %); every other check run passed
+     - passed (sign-off)
+     - 0
+     - passed (sign-off)
+     - 3 (edges over the adjusted capacity, free tracks left)
+     - 0 router; 2 density markers
+     - 2.06
+   * - r25
+     - Metal4 and Metal5 fill 0.45 um from wires and fill; own checks and
+       a whole sign-off run with a new record
+     - GDS; own checks pass; SIGNOFF OPEN (routing tool row, solve-length goal)
+     - +0.413 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 3
+     - 0 router; 0 deck markers; LVS clean
+     - 2.06

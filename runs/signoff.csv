@@ -1,20 +1,20 @@
 name,figure,value
-narmada,bench_solve_cycles,3949
-narmada,bench_workload_end_ns,1.11157e+06
-narmada,bench_workload_start_ns,903093
-narmada,cell_area_um2,2.0521e+06
+narmada,bench_solve_cycles,4205
+narmada,bench_workload_end_ns,1.10653e+06
+narmada,bench_workload_start_ns,1.06997e+06
+narmada,cell_area_um2,2.05768e+06
 narmada,core_area_um2,6.9545e+06
 narmada,die_area_um2,1.19091e+07
-narmada,excepted_endpoints,10517
+narmada,excepted_endpoints,10529
 narmada,exceptions,34
-narmada,hold_slack_ns,0.061129
+narmada,hold_slack_ns,0.0779
 narmada,max_delays_ns,8.695
 narmada,period_ns,8.695
-narmada,power_mw,96.5645
-narmada,setup_slack_ns,0.234166
-narmada,synth_cells,98530
-narmada,timed_endpoints,118663
-narmada,wire_length_um,8.78578e+06
+narmada,power_mw,132.678
+narmada,setup_slack_ns,0.413073
+narmada,synth_cells,98620
+narmada,timed_endpoints,118673
+narmada,wire_length_um,8.64072e+06
 narmada_eco1,bench_solve_cycles,3949
 narmada_eco1,bench_workload_end_ns,1.11157e+06
 narmada_eco1,bench_workload_start_ns,903093
