@@ -22,21 +22,31 @@ set pin_list {
 }
 
 # ---------------------------------------------------------------- outline
-# The south edge holds its pads abutted, which sets the die width. The core
-# was sized for 53 % utilization and fixed at RTL freeze, so it no longer
-# follows the netlist. Both boxes are derived in the specification's die and
-# core section, and the floorplan check holds the layout to them.
+# The south edge holds its pads abutted, which sets the die width. The kit's
+# IOVDD pad breaks its contact spacing (Cnt.b) against an IOVSS pad abutted on
+# its east side, so such a pair gets the kit's 1 um I/O filler between them.
+# The core was sized for 53 % utilization and fixed at RTL freeze, so it no
+# longer follows the netlist. Both boxes are derived in the specification's
+# die and core section, and the floorplan check holds the layout to them.
 set pad_pitch 80.0
 set pad_depth $::env(IO_LENGTH)
 set corner_size 180.0
 set ring_offset [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)}]
-set south_count [llength [dict get $pin_list south]]
-set die_width [expr {$south_count * $pad_pitch + 2 * $corner_size + 2 * $ring_offset}]
-if {abs($die_width - 4000.0) > 0.001} {
-    error "the south pads give a die [format %.2f $die_width] um wide, not the frozen 4,000 um"
+set split_pairs {{IOVDD IOVSS}}
+set split_width 1.0
+set south_entries [dict get $pin_list south]
+set south_gaps {}
+foreach left [lrange $south_entries 0 end-1] right [lrange $south_entries 1 end] {
+    lappend south_gaps [expr {[list $left $right] in $split_pairs ? $split_width : 0.0}]
+}
+lappend south_gaps 0.0
+set south_length [expr {[llength $south_entries] * $pad_pitch + [tcl::mathop::+ {*}$south_gaps]}]
+set die_width [expr {$south_length + 2 * $corner_size + 2 * $ring_offset}]
+if {abs($die_width - 4002.0) > 0.001} {
+    error "the south pads give a die [format %.2f $die_width] um wide, not the frozen 4,002 um"
 }
 
-set die_box  {0.0 0.0 4000.0 2977.28}
+set die_box  {0.0 0.0 4002.0 2977.28}
 set core_box {400.32 400.68 3600.0 2574.18}
 lassign $core_box core_x0 core_y0 core_x1 core_y1
 set core_height [expr {$core_y1 - $core_y0}]
@@ -105,12 +115,18 @@ proc pad_names {edge entries} {
     return $names
 }
 
-foreach edge {south north east west} {
+# South pads by position, west to east, with the split fillers in their gaps.
+set x [expr {$ring_offset + $corner_size}]
+foreach name [pad_names south $south_entries] gap $south_gaps {
+    place_pad -row IO_SOUTH -location $x $name
+    set x [expr {$x + $pad_pitch + $gap}]
+}
+foreach edge {north east west} {
     place_pads -row IO_[string toupper $edge] [pad_names $edge [dict get $pin_list $edge]]
 }
 place_corners sg13g2_Corner
 
-# The south pads abut. Fillers close the gaps of the other edges.
+# Fillers close the split gaps of the south edge and the gaps of the others.
 foreach row {IO_NORTH IO_EAST IO_WEST IO_SOUTH} {
     place_io_fill -row $row {*}$::env(IO_FILLER_CELLS)
 }

@@ -15,10 +15,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------- core grid
 # Ring and straps on the two top metals, which carry no signals. The pads of
 # the east and west edges join the ring here. Those of the north edge face a
-# TopMetal2 side of the ring and are joined after the grid is built.
+# TopMetal2 side of the ring and are joined after the grid is built. Lines
+# over 5 um wide that run side by side for more than 50 um keep 5 um apart
+# on TopMetal2 (TM2.bR), which sets the ring spacing and, with the strap at
+# the core's south edge, the ring's offset from the core.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 20.0 -spacings 3.0 \
-    -core_offsets 4.5 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 20.0 -spacings 5.0 \
+    -core_offsets 5.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 # This offset puts no TopMetal2 strap across the end of a TopMetal1 strap at a
