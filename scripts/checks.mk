@@ -115,3 +115,47 @@ signal-layers-negative:
 	    moved = 1 } { print } END { if (!moved) exit 1 }' $(SIGNAL_DEF) > $(CHECKS)/moved_wire.def
 	! $(SIGNAL_LAYERS) $(CHECKS)/moved_wire.def
 	rm $(CHECKS)/moved_wire.def
+
+# ---------------------------------------------------------------- pad ring DRC
+# The kit's main and maximal decks on the pad ring, the seal ring and the
+# supply rings, cut from the final GDS down to 30 um inside the core. The
+# sign-off drc check reads no cut inside the I/O cells, and leaves out the
+# recommended rules and, on a design of this size, the maximal deck, so pads
+# that abut and the top metal rings are judged here. Markers at the cut and
+# inside the core are left out.
+.PHONY: pad-ring-drc tm2-wide-space tm2-wide-space-negative
+PAD_RING      := $(CHECKS)/pad_ring
+PAD_RING_GDS  ?= $(CHECK_LAYOUT)/6_final.gds
+KIT_DRC       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+PAD_RING_DRC   = cd $(PAD_RING) && PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -b -r
+
+pad-ring-drc: $(PAD_RING_GDS)
+	rm -rf $(PAD_RING)
+	mkdir -p $(PAD_RING)
+	python3 scripts/pad_ring_cut.py $< $(CORE_AREA) 30 $(PAD_RING)/ring.gds > $(PAD_RING)/boxes.txt
+	($(PAD_RING_DRC) $(KIT_DRC)/ihp-sg13g2.drc -rd input=ring.gds -rd topcell=narmada_chip \
+	    -rd report=main.lyrdb -rd log=main.log -rd threads=$(THREADS) > main.out 2>&1) & main=$$!; \
+	($(PAD_RING_DRC) $(KIT_DRC)/rule_decks/sg13g2_maximal.drc -rd input=ring.gds -rd topcell=narmada_chip \
+	    -rd report=maximal.lyrdb -rd log=maximal.log -rd threads=2 > maximal.out 2>&1) & maximal=$$!; \
+	failed=0; wait $$main || failed=1; wait $$maximal || failed=1; \
+	if [ $$failed -ne 0 ]; then tail -n 3 $(PAD_RING)/*.out; exit 1; fi
+	python3 scripts/pad_ring_markers.py --boxes $(PAD_RING)/boxes.txt --core $(CORE_AREA) \
+	    $(PAD_RING)/main.lyrdb $(PAD_RING)/maximal.lyrdb > $(PAD_RING)/markers.txt; \
+	    status=$$?; cat $(PAD_RING)/markers.txt; exit $$status
+
+# The kit's TM2.bR reports nothing with the KLayout of this flow, so the
+# whole GDS is held to it by an own measure of TopMetal2. The negative run
+# adds two lines 3 um apart between two straps of a copy and must fail.
+TM2_WIDE_SPACE = python3 scripts/check_tm2_wide_space.py
+
+tm2-wide-space: $(PAD_RING_GDS)
+	$(TM2_WIDE_SPACE) $<
+
+tm2-wide-space-negative: $(PAD_RING_GDS)
+	mkdir -p $(CHECKS)
+	python3 -c "import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    shapes = layout.top_cell().shapes(layout.layer(134, 0)); \
+	    [shapes.insert(db.DBox(2000.0, y, 2060.0, y + 6.0)) for y in (1172.0, 1181.0)]; \
+	    layout.write(sys.argv[2])" $< $(CHECKS)/tm2_pair.gds
+	$(TM2_WIDE_SPACE) $(CHECKS)/tm2_pair.gds | grep -q 'FAULT TM2.bR at (2030.000, 1179.500) um'
+	rm $(CHECKS)/tm2_pair.gds
