@@ -21,23 +21,55 @@ set pin_list {
     west  {VSS VDD VSS VDD bist_start scan_en test_mode tach rst_n}
 }
 
+# Each entry of the pin list is found as its pad instance: u_pad_<port>_<bit>
+# for signals and u_pad_<type>_<edge><index> for supplies.
+proc pad_names {edge entries} {
+    set names {}
+    set supply_count [dict create]
+    foreach entry $entries {
+        if {$entry in {VDD VSS IOVDD IOVSS}} {
+            set type [string tolower $entry]
+            set index 0
+            if {[dict exists $supply_count $type]} {
+                set index [dict get $supply_count $type]
+            }
+            dict set supply_count $type [expr {$index + 1}]
+            set pattern u_pad_${type}_[string index $edge 0]$index
+        } else {
+            set pattern u_pad_[string map {[ _ ] {}} $entry]
+        }
+        set found [get_cells $pattern]
+        if {[llength $found] != 1} {
+            error "pin list entry $entry on the $edge edge: no single pad instance $pattern"
+        }
+        lappend names [get_full_name $found]
+    }
+    return $names
+}
+
 # ---------------------------------------------------------------- outline
 # The south edge holds its pads abutted, which sets the die width. The kit's
-# IOVDD pad breaks its contact spacing (Cnt.b) against an IOVSS pad abutted on
-# its east side, so such a pair gets the kit's 1 um I/O filler between them.
-# The core was sized for 53 % utilization and fixed at RTL freeze, so it no
-# longer follows the netlist. Both boxes are derived in the specification's
+# IOVDD pad holds contacts 0.085 um from its east edge, level with contacts
+# 0.09 um or less inside the west edge of every pad of the kit here but the
+# output pad, which breaks contact spacing (Cnt.b) across the abutment. An IOVDD
+# pad therefore gets the kit's 1 um I/O filler before any pad but an output
+# pad. The core was sized for 53 % utilization and fixed at RTL freeze, so it
+# no longer follows the netlist. Both boxes are derived in the specification's
 # die and core section, and the floorplan check holds the layout to them.
 set pad_pitch 80.0
 set pad_depth $::env(IO_LENGTH)
 set corner_size 180.0
 set ring_offset [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)}]
-set split_pairs {{IOVDD IOVSS}}
+set split_master sg13g2_IOPadIOVdd
+set clean_east_masters {sg13g2_IOPadOut16mA}
 set split_width 1.0
 set south_entries [dict get $pin_list south]
+set south_names [pad_names south $south_entries]
+set south_masters [lmap name $south_names {[[$block findInst $name] getMaster] getName}]
 set south_gaps {}
-foreach left [lrange $south_entries 0 end-1] right [lrange $south_entries 1 end] {
-    lappend south_gaps [expr {[list $left $right] in $split_pairs ? $split_width : 0.0}]
+foreach left [lrange $south_masters 0 end-1] right [lrange $south_masters 1 end] {
+    set split [expr {$left eq $split_master && $right ni $clean_east_masters}]
+    lappend south_gaps [expr {$split ? $split_width : 0.0}]
 }
 lappend south_gaps 0.0
 set south_length [expr {[llength $south_entries] * $pad_pitch + [tcl::mathop::+ {*}$south_gaps]}]
@@ -89,35 +121,9 @@ make_fake_io_site -name IOLibCSite -width $corner_size -height $pad_depth
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite \
     -offset $ring_offset
 
-# Each entry of the pin list is found as its pad instance: u_pad_<port>_<bit>
-# for signals and u_pad_<type>_<edge><index> for supplies.
-proc pad_names {edge entries} {
-    set names {}
-    set supply_count [dict create]
-    foreach entry $entries {
-        if {$entry in {VDD VSS IOVDD IOVSS}} {
-            set type [string tolower $entry]
-            set index 0
-            if {[dict exists $supply_count $type]} {
-                set index [dict get $supply_count $type]
-            }
-            dict set supply_count $type [expr {$index + 1}]
-            set pattern u_pad_${type}_[string index $edge 0]$index
-        } else {
-            set pattern u_pad_[string map {[ _ ] {}} $entry]
-        }
-        set found [get_cells $pattern]
-        if {[llength $found] != 1} {
-            error "pin list entry $entry on the $edge edge: no single pad instance $pattern"
-        }
-        lappend names [get_full_name $found]
-    }
-    return $names
-}
-
 # South pads by position, west to east, with the split fillers in their gaps.
 set x [expr {$ring_offset + $corner_size}]
-foreach name [pad_names south $south_entries] gap $south_gaps {
+foreach name $south_names gap $south_gaps {
     place_pad -row IO_SOUTH -location $x $name
     set x [expr {$x + $pad_pitch + $gap}]
 }

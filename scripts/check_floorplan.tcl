@@ -167,7 +167,7 @@ foreach edge {south north east west} {
             south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]] 0]
         if {$side eq $edge} {
             regsub {_[nsew][0-9]+$} $port {} port
-            lappend found [list [expr {$edge in {south north} ? $x : $y}] $port $y]
+            lappend found [list [expr {$edge in {south north} ? $x : $y}] $port $y [[$inst getMaster] getName]]
         }
     }
     set found [lsort -integer -index 0 $found]
@@ -176,11 +176,11 @@ foreach edge {south north east west} {
         fault "pads of the $edge edge are in the order {$order}"
     }
     # South pads abut, but for the 1 um filler that parts an IOVDD pad from
-    # an IOVSS pad east of it.
+    # any pad east of it but an output pad.
     if {$edge eq "south"} {
         foreach left [lrange $found 0 end-1] right [lrange $found 1 end] {
             set pitch 80.0
-            if {[lindex $left 1] eq "iovdd" && [lindex $right 1] eq "iovss"} {
+            if {[lindex $left 3] eq "sg13g2_IOPadIOVdd" && [lindex $right 3] ne "sg13g2_IOPadOut16mA"} {
                 set pitch 81.0
             }
             if {abs([lindex $right 0] - [lindex $left 0] - $pitch * $dbu) > 1} {
