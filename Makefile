@@ -135,7 +135,7 @@ test-timing:
 # Each runs to its end, and the target fails if any of them failed.
 OWN_CHECKS  := ci-floorplan clock-report test-timing utilization pin-list signal-layers signal-layers-negative \
                netsim-scan shift-toggles ir-shift netsim-bist netsim-reset netsim-negative \
-               netsim-timed netsim-timed-negative pad-ring-drc tm2-wide-space tm2-wide-space-negative
+               netsim-timed netsim-timed-negative pad-ring-drc pad-ring-drc-negative tm2-wide-space tm2-wide-space-negative
 
 # SIGNOFF_FLAGS reach the sign-off command, for example -j 12.
 SIGNOFF_FLAGS ?=

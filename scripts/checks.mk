@@ -122,26 +122,56 @@ signal-layers-negative:
 # sign-off drc check reads no cut inside the I/O cells, and leaves out the
 # recommended rules and, on a design of this size, the maximal deck, so pads
 # that abut and the top metal rings are judged here. Markers at the cut and
-# inside the core are left out.
-.PHONY: pad-ring-drc tm2-wide-space tm2-wide-space-negative
+# inside the core are left out. The decks also judge each I/O cell alone,
+# and a marker that the cell gives by itself is counted as the cell's own.
+.PHONY: pad-ring-drc pad-ring-drc-negative tm2-wide-space tm2-wide-space-negative
 PAD_RING      := $(CHECKS)/pad_ring
 PAD_RING_GDS  ?= $(CHECK_LAYOUT)/6_final.gds
 KIT_DRC       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
-PAD_RING_DRC   = cd $(PAD_RING) && PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -b -r
+IO_LIBRARIES  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds
+
+# deck, layout, report, threads, folder (the pad ring's by default)
+pad-ring-deck = (cd $(or $(5),$(PAD_RING)) && PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -b -r $(1) \
+    -rd input=$(2).gds -rd topcell=narmada_chip -rd report=$(3).lyrdb -rd log=$(3).log \
+    -rd threads=$(4) > $(3).out 2>&1)
 
 pad-ring-drc: $(PAD_RING_GDS)
 	rm -rf $(PAD_RING)
 	mkdir -p $(PAD_RING)
 	python3 scripts/pad_ring_cut.py $< $(CORE_AREA) 30 $(PAD_RING)/ring.gds > $(PAD_RING)/boxes.txt
-	($(PAD_RING_DRC) $(KIT_DRC)/ihp-sg13g2.drc -rd input=ring.gds -rd topcell=narmada_chip \
-	    -rd report=main.lyrdb -rd log=main.log -rd threads=$(THREADS) > main.out 2>&1) & main=$$!; \
-	($(PAD_RING_DRC) $(KIT_DRC)/rule_decks/sg13g2_maximal.drc -rd input=ring.gds -rd topcell=narmada_chip \
-	    -rd report=maximal.lyrdb -rd log=maximal.log -rd threads=2 > maximal.out 2>&1) & maximal=$$!; \
-	failed=0; wait $$main || failed=1; wait $$maximal || failed=1; \
+	python3 scripts/pad_ring_cells.py $< $(PAD_RING)/cells.gds $(IO_LIBRARIES) > $(PAD_RING)/cells.txt
+	$(call pad-ring-deck,$(KIT_DRC)/ihp-sg13g2.drc,ring,ring_main,$(THREADS)) & ring_main=$$!; \
+	$(call pad-ring-deck,$(KIT_DRC)/rule_decks/sg13g2_maximal.drc,ring,ring_maximal,2) & ring_maximal=$$!; \
+	$(call pad-ring-deck,$(KIT_DRC)/ihp-sg13g2.drc,cells,cells_main,1) & cells_main=$$!; \
+	$(call pad-ring-deck,$(KIT_DRC)/rule_decks/sg13g2_maximal.drc,cells,cells_maximal,1) & cells_maximal=$$!; \
+	failed=0; for run in $$ring_main $$ring_maximal $$cells_main $$cells_maximal; do wait $$run || failed=1; done; \
 	if [ $$failed -ne 0 ]; then tail -n 3 $(PAD_RING)/*.out; exit 1; fi
 	python3 scripts/pad_ring_markers.py --boxes $(PAD_RING)/boxes.txt --core $(CORE_AREA) \
-	    $(PAD_RING)/main.lyrdb $(PAD_RING)/maximal.lyrdb > $(PAD_RING)/markers.txt; \
+	    --layout $(PAD_RING)/ring.gds --cells $(PAD_RING)/cells.txt \
+	    --cell-reports $(PAD_RING)/cells_main.lyrdb $(PAD_RING)/cells_maximal.lyrdb \
+	    --ring-reports $(PAD_RING)/ring_main.lyrdb $(PAD_RING)/ring_maximal.lyrdb > $(PAD_RING)/markers.txt; \
 	    status=$$?; cat $(PAD_RING)/markers.txt; exit $$status
+
+# The negative run abuts the first IOVSS pad on its IOVDD pad in a copy of
+# the GDS, runs the main deck on its pad ring, and must see Cnt.b there. It
+# takes the cells' own markers from pad-ring-drc.
+PAD_RING_NEGATIVE := $(CHECKS)/pad_ring_negative
+
+pad-ring-drc-negative: $(PAD_RING_GDS)
+	test -f $(PAD_RING)/cells_main.lyrdb -a -f $(PAD_RING)/cells_maximal.lyrdb
+	rm -rf $(PAD_RING_NEGATIVE)
+	mkdir -p $(PAD_RING_NEGATIVE)
+	python3 scripts/pad_ring_abut.py $< $(PAD_RING_NEGATIVE)/abut.gds
+	python3 scripts/pad_ring_cut.py $(PAD_RING_NEGATIVE)/abut.gds $(CORE_AREA) 30 $(PAD_RING_NEGATIVE)/ring.gds \
+	    > $(PAD_RING_NEGATIVE)/boxes.txt
+	$(call pad-ring-deck,$(KIT_DRC)/ihp-sg13g2.drc,ring,ring_main,$(THREADS),$(PAD_RING_NEGATIVE))
+	python3 scripts/pad_ring_markers.py --boxes $(PAD_RING_NEGATIVE)/boxes.txt --core $(CORE_AREA) \
+	    --layout $(PAD_RING_NEGATIVE)/ring.gds --cells $(PAD_RING)/cells.txt \
+	    --cell-reports $(PAD_RING)/cells_main.lyrdb $(PAD_RING)/cells_maximal.lyrdb \
+	    --ring-reports $(PAD_RING_NEGATIVE)/ring_main.lyrdb > $(PAD_RING_NEGATIVE)/markers.txt; \
+	    status=$$?; tail -n 1 $(PAD_RING_NEGATIVE)/markers.txt; test $$status -eq 1
+	grep -q '^FAULT Cnt.b at (400.0' $(PAD_RING_NEGATIVE)/markers.txt
+	rm $(PAD_RING_NEGATIVE)/abut.gds
 
 # The kit's TM2.bR reports nothing with the KLayout of this flow, so the
 # whole GDS is held to it by an own measure of TopMetal2. The negative run
