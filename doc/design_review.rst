@@ -6,7 +6,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, each working concrete cases through it. A second
 set of cases was later found by reading the plan, a third in the release 1.0
 layout, a fourth in the review of ECO 1 before the specification was edited,
-and a fifth in the review of the reset repairs of release 1.3. Every case that held is listed below with its fix and the test or
+a fifth in the review of the reset repairs of release 1.3, and a sixth in the
+review of the pad ring of release 1.4. Every case that held is listed below with its fix and the test or
 run that covers it. Severity is critical (the chip cannot work), major (a
 function or target fails) or minor.
 
@@ -387,3 +388,58 @@ state of the controller, the sample set kept for a frame in flight with the
 drive port's toggle kept in step, the mute held at each mark across core
 resets, BIST holds and lost lock, and both resets in the test modes, where
 they follow ``rst_n``.
+
+6 Review of release 1.4
+=======================
+
+Release 1.4 parts the kit's IOVDD pads from the IOVSS pads east of them by a
+1 um I/O filler, which widens the die to 4,002 um, and sets the TopMetal2
+supply rings 5 um apart and 5 um from the core. One reviewer worked cases
+through the layout, the kit's I/O cells and the documents. The table gives
+each case that held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-1
+     - The kit's IOVDD pad holds contacts 0.085 um from its east edge, and
+       the input, IOVSS and core supply pads hold contacts 0.09 um or less
+       inside their west edges at the same heights, so any of them abutted
+       east of an IOVDD pad leaves 0.175 um or less where Cnt.b asks
+       0.18 um. The floorplan split only an IOVDD pad followed by an IOVSS
+       pad, and its check allowed an IOVDD pad abutted on an input pad.
+       The pin order of release 1.4 has no such pair.
+     - minor
+     - The floorplan parts an IOVDD pad from any pad east of it but the
+       output pad, the only one whose contacts clear it, and the floorplan
+       check asks 81 um for every such pair.
+     - ``ci-floorplan``; ``pad-ring-drc``, and ``pad-ring-drc-negative``,
+       which abuts an IOVSS pad on its IOVDD pad and sees Cnt.b.
+   * - R5-2
+     - The run record said that the outer ring edge moved 3 um out. It
+       moved 2.5 um (4.5 + 20 + 3 + 20 = 47.5 um from the core before,
+       5 + 20 + 5 + 20 = 50 um now).
+     - minor
+     - The record gives 2.5 um.
+     - Document wording.
+   * - R5-3
+     - The README gave the release 1.3 die, 4,000.00 x 2,977.28 um and
+       11.9091 mm2, in its targets table and as the LEF outline, against
+       the 4,002 um of the layout.
+     - minor
+     - The README gives the release 1.4 figures from run r26.
+     - ``views-check`` prints the LEF outline.
+
+The review found sound the south pad order and every bond pad centre
+against the pin list, the die derivation and the 11.9151 mm2 against the
+outline goal, the seal ring and corners on the wider die, every one of the
+252 abutting cell pairs of the ring (no contact, diffusion, poly, metal or
+well space below the kit's rules), the filler's rails across each gap, the
+rings' joins to every strap, rail and supply pad, and TM2.bR on the whole
+GDS.

@@ -7,7 +7,7 @@ Narmada-ANC integration notes
 =============================
 
 Narmada-ANC is a packaged part in IHP SG13G2 with 66 pads on a die of
-4,000.00 x 2,977.28 um. The core runs from a 1.2 V supply at 115 MHz, and
+4,002.00 x 2,977.28 um. The core runs from a 1.2 V supply at 115 MHz, and
 every signal pin is a 3.3 V I/O cell. Samples enter on a source-synchronous
 sample port clocked by the board (``smp_clk``), and speaker words leave on a
 drive port with its own forwarded clock (``drv_clk``). The same port pins
@@ -15,9 +15,11 @@ carry the eight scan chains in test mode. Packet formats and registers are
 given in the interface description (*Narmada-ANC interface*), and behaviour in
 the specification (*Narmada-ANC order-cancellation controller*).
 
-These notes describe release 1.3, which is laid out anew from the RTL. Pads,
-pin order, package and the timing required at the pins are those of releases
-1.1 and 1.2. The part has the tach mute of section 2.2, which parts of
+These notes describe release 1.4, the RTL of release 1.3 laid out again with
+an I/O filler between each IOVDD pad and the IOVSS pad east of it. Pin order,
+package pins and the timing required at the pins are those of releases 1.1
+to 1.3, and the south pads from pad 2 on lie 1 or 2 um further east
+(section 1.2). The part has the tach mute of section 2.2, which parts of
 releases 1.0 and 1.1 lack (specification, section 11.4).
 
 1 Pads and supplies
@@ -44,9 +46,12 @@ those edges, next to the south band of logic.
 -------------
 
 The south edge keeps the pad order of the previous part, so that its board
-can be reused. Its pads are abutted at 80 um, and pad *n* counted from the
-west has its centre at x = 280 + 80 *n* um (``drv_clk``, pad 31, at
-2,760 um). The table gives the south edge from west to east.
+can be reused. Its pads stand at 80 um, abutted but for a 1 um I/O filler
+between pads 1 and 2 and between pads 21 and 22, each an IOVDD pad and the
+IOVSS pad east of it. Pad *n* counted from the west has its centre at
+x = 280 + 80 *n* um for *n* = 1, 281 + 80 *n* um for *n* = 2 to 21 and
+282 + 80 *n* um for *n* = 22 to 42 (``drv_clk``, pad 31, at 2,762 um). The
+table gives the south edge from west to east.
 
 =========  ===================================  ==============================
 Pads       Pin                                  Use in test mode

@@ -72,8 +72,9 @@ strobed against the group edges (specification, section 9.4).
 
 The south edge keeps the previous part's order, so that the board can be
 reused. Pads are listed from west to east on the south and north edges and
-from south to north on the east and west edges. Pads on the south edge are
-abutted at 80 um.
+from south to north on the east and west edges. Pads on the south edge stand
+at 80 um and abut, except that a 1 um I/O filler parts each IOVDD pad from
+the IOVSS pad east of it (pads 1 and 2, 21 and 22).
 
 =====  ==========  ==============================================================
 Edge   Count       Pads in order

@@ -806,10 +806,14 @@ The clears of section 11.3 do no harm on the earlier releases.
 12.1 Die and core
 -----------------
 
-The south edge holds 42 pads of 80 um, abutted, which sets the die width:
-42 x 80 + 2 x 180 (corners) + 2 x (70 + 70) (bond pad and seal ring) =
-4,000 um. The core is 3,200 um wide, leaving 400 um on each side for the pad
-ring and its spacing. The twelve macros cover 1.643 mm2 (ten of 0.1501 and two
+The south edge holds 42 pads of 80 um, which sets the die width. The kit's
+IOVDD pad breaks contact spacing across its east edge against every pad of
+the kit here but the output pad, so an IOVDD pad with such a pad east of it
+is parted from it by the kit's 1 um I/O filler. The pin order gives two such
+pairs, each an IOVDD pad and the IOVSS pad after it, and the other pads abut. The width is 42 x 80 + 2 x 1 (fillers) + 2 x 180
+(corners) + 2 x (70 + 70) (bond pad and seal ring) = 4,002 um. The core is
+3,200 um wide, leaving about 400 um on each side for the pad ring and its
+spacing. The twelve macros cover 1.643 mm2 (ten of 0.1501 and two
 of 0.0708).
 
 The first estimate of the logic was about 32,000 cells (1.27 mm2 with 20 % for
@@ -851,16 +855,16 @@ floorplan check holds the layout to them.
 ===============  ==========================================
 Item             Outline
 ===============  ==========================================
-die              0, 0 to 4,000.00, 2,977.28 um
+die              0, 0 to 4,002.00, 2,977.28 um
 core             400.32, 400.68 to 3,600.00, 2,574.18 um
 core size        3,199.68 x 2,173.50 um, 6.9545 mm2
-die size         11.9091 mm2
+die size         11.9151 mm2
 utilization      53 % target, 52.78 % measured (r10)
 ===============  ==========================================
 
 The core's corners lie on the placement grid (0.48 um sites, 3.78 um rows),
 and its height is 575 rows. The ring and its spacing take 400.32 um on the
-west, 400.00 um on the east, 400.68 um on the south and 403.10 um on the
+west, 402.00 um on the east, 400.68 um on the south and 403.10 um on the
 north.
 
 12.2 Timing budgets
