@@ -36,6 +36,39 @@ ring = layout.create_cell(name + "_ring")
 for strip in strips:
     clip_index = layout.clip(top.cell_index(), strip)
     ring.insert(db.CellInstArray(clip_index, db.Trans()))
+ring.flatten(1, True)
+
+# ---------------------------------------------------------------- overlaps
+# The strips overlap at the die's corners, and the decks report false
+# markers where two copies of a cell stand on each other (pSD.d in the
+# kit's fill cells). One copy of each instance is kept, and a cut copy
+# ("name$n") gives way to the whole cell at the same place.
+whole = set()
+for instance in ring.each_inst():
+    cell_name = layout.cell(instance.cell_index).name
+    if "$" not in cell_name:
+        whole.add((cell_name, str(instance.cplx_trans)))
+kept = set()
+for instance in list(ring.each_inst()):
+    cell_name = layout.cell(instance.cell_index).name
+    key = (cell_name, str(instance.cplx_trans), instance.na, instance.nb, str(instance.a), str(instance.b))
+    if key in kept or (cell_name.split("$")[0], str(instance.cplx_trans)) in whole and "$" in cell_name:
+        instance.delete()
+        continue
+    kept.add(key)
+
+# Shapes of the chip's own cell are merged layer by layer, and labels kept once.
+for layer_index in layout.layer_indexes():
+    shapes = ring.shapes(layer_index)
+    if shapes.is_empty():
+        continue
+    labels = {(shape.text_string, str(shape.text_trans)): shape.text for shape in shapes.each(db.Shapes.STexts)}
+    region = db.Region(shapes)
+    region.merge()
+    shapes.clear()
+    shapes.insert(region)
+    for text in labels.values():
+        shapes.insert(text)
 
 # Cells that only the chip placed inside the box are left without a parent
 # and go with it.
