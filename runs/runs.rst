@@ -268,3 +268,15 @@ means the figure was not produced at that stage.
      - 3
      - 0 router; 0 deck markers; LVS clean
      - 2.06
+   * - r26
+     - release 1.4: 1 um I/O filler after each IOVDD pad with a non-output
+       pad east of it, die 4,002 um wide, TopMetal2 rings 5 um apart and
+       5 um from the core; own checks, pad ring decks and a whole sign-off
+       run with a new record
+     - GDS; own checks pass; SIGNOFF OPEN (routing tool row, solve-length goal)
+     - +0.310 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - 1
+     - 0 router; 0 deck markers; pad ring 0 markers; LVS clean
+     - 2.05

@@ -2,19 +2,19 @@ name,figure,value
 narmada,bench_solve_cycles,4205
 narmada,bench_workload_end_ns,1.10653e+06
 narmada,bench_workload_start_ns,1.06997e+06
-narmada,cell_area_um2,2.05768e+06
+narmada,cell_area_um2,2.05351e+06
 narmada,core_area_um2,6.9545e+06
-narmada,die_area_um2,1.19091e+07
-narmada,excepted_endpoints,10529
+narmada,die_area_um2,1.19151e+07
+narmada,excepted_endpoints,10505
 narmada,exceptions,34
-narmada,hold_slack_ns,0.0779
+narmada,hold_slack_ns,0.09031
 narmada,max_delays_ns,8.695
 narmada,period_ns,8.695
-narmada,power_mw,132.678
-narmada,setup_slack_ns,0.413073
+narmada,power_mw,132.476
+narmada,setup_slack_ns,0.310092
 narmada,synth_cells,98620
 narmada,timed_endpoints,118673
-narmada,wire_length_um,8.64072e+06
+narmada,wire_length_um,8.6543e+06
 narmada_eco1,bench_solve_cycles,3949
 narmada_eco1,bench_workload_end_ns,1.11157e+06
 narmada_eco1,bench_workload_start_ns,903093
